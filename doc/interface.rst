@@ -1,0 +1,347 @@
+Bistort-DQE interface
+=====================
+
+This document specifies what is seen at the ports and registers of ``bistort_dqe``.
+It is complete enough to verify the block from. The function that turns
+coefficients into levels is defined in the Bistort-DQE block plan.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1.1 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``coef_valid``
+     - in
+     - 1
+     - ``clk``
+     - Coefficient beat valid
+   * - ``coef_ready``
+     - out
+     - 1
+     - ``clk``
+     - Coefficient beat accepted
+   * - ``coef_head``
+     - in
+     - 1
+     - ``clk``
+     - Beat is a block header
+   * - ``coef_data``
+     - in
+     - 128
+     - ``clk``
+     - Header fields, or eight coefficients
+   * - ``lvl_valid``
+     - out
+     - 1
+     - ``clk``
+     - Level beat valid
+   * - ``lvl_ready``
+     - in
+     - 1
+     - ``clk``
+     - Level beat taken
+   * - ``lvl_last``
+     - out
+     - 1
+     - ``clk``
+     - Last level beat of a block
+   * - ``lvl_data``
+     - out
+     - 64
+     - ``clk``
+     - Four signed 16-bit levels
+   * - ``sum_valid``
+     - out
+     - 1
+     - ``clk``
+     - Summary valid
+   * - ``sum_ready``
+     - in
+     - 1
+     - ``clk``
+     - Summary taken
+   * - ``sum_data``
+     - out
+     - 64
+     - ``clk``
+     - Block summary
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - Register-port clock, 275 MHz, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - Register-port reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - Access request
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - Access done
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs
+
+A transfer on a valid/ready port happens at a rising edge of ``clk`` where both are
+high. Once raised, ``lvl_valid`` and ``sum_valid`` stay high with their data unchanged
+until the transfer, except in a core reset. Every output is driven from a flop,
+except that ``coef_ready``, ``lvl_valid`` and ``sum_valid`` also pass one AND gate with
+a reset flop.
+
+Coefficient input
+-----------------
+
+A block is one header beat (``coef_head`` = 1) followed by N/8 coefficient beats.
+Coefficient beat ``j`` carries the coefficients of raster indices ``8j`` to ``8j+7``,
+coefficient ``8j+i`` in bits ``16i+15:16i`` as a signed 16-bit value. The value of
+``coef_head`` on a coefficient beat is ignored. A beat with ``coef_head`` = 0 where a
+header is expected is accepted and dropped.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - ``size``
+     - Block width W = 4 << ``size`` (4, 8, 16, 32)
+   * - 4:2
+     - ``rate_class``
+     - Rate class, 0 to 7
+   * - 16:5
+     - ``step``
+     - Quantizer step, 12-bit unsigned
+   * - 32:17
+     - ``scale``
+     - Base-level scale, 16-bit unsigned
+   * - 44:33
+     - ``lambda``
+     - Rate multiplier, 12-bit unsigned
+   * - 60:45
+     - ``tag``
+     - Returned in the summary
+   * - 127:61
+     -
+     - Ignored
+
+A header is accepted when a lane has a free coefficient buffer, the ``hold`` bit of
+CONTROL is 0 and no rate-table access is waiting. Dispatch takes lanes in
+round-robin order and passes over a lane with no free buffer. It writes 64 bits a
+cycle, so ``coef_ready`` is high at most every other cycle during a block.
+
+Level and summary output
+------------------------
+
+Blocks leave in the order their headers were accepted. A block sends N/4 level
+beats. Beat ``j`` carries the levels of scan positions ``4j`` to ``4j+3``, position
+``4j+i`` in bits ``16i+15:16i`` as a signed 16-bit value. ``lvl_last`` is high on the
+last beat. The block's summary is offered after its last level beat has been
+transferred, and the next block's first level beat after the summary has been
+transferred.
+
+.. list-table:: Summary beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``tag``
+     - The header's tag
+   * - 25:16
+     - ``last``
+     - Scan position of the last nonzero level, 0 for an empty block
+   * - 26
+     - ``empty``
+     - Every level is zero
+   * - 33:27
+     - ``coded_groups``
+     - Number of coded 4x4 groups, 0 for an empty block
+   * - 57:34
+     - ``cost``
+     - Cost of the chosen levels modulo 2^24
+   * - 63:58
+     -
+     - Zero
+
+A group is coded exactly when it holds a nonzero level. Group 0 (positions 0 to 15)
+is coded by inference in every block that is not empty, and counts as coded. The
+group holding the last position is coded by inference too, and holds a nonzero
+level. The decoder infers both, so their flags are never sent.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``reg_clk``. The requester raises
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until
+``reg_ack`` is high. It then lowers ``reg_req``, and the block lowers ``reg_ack``. The
+requester raises the next ``reg_req`` only after it has seen ``reg_ack`` low. ``reg_rdata``
+is valid while ``reg_ack`` is high after a read. An access takes about four
+``reg_clk`` cycles plus the core access, which can wait as described below.
+
+.. list-table:: Registers (32-bit, word addresses)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0xD9E0_0n01
+     - [31:16] 0xD9E0, [11:8] LANES (n), [7:0] version 0x01
+   * - 0x001
+     - CONTROL
+     - RW
+     - 0
+     - [0] ``hold``: no further header is accepted while it is 1. Other bits read 0
+   * - 0x002
+     - STATUS
+     - RO
+     -
+     - [0] ``idle``: no block in flight. [1] ``rate_busy``: an accepted block awaits or undergoes its rate load, so a rate-table access would wait. [15:8] blocks in flight (accepted and summary not yet transferred)
+   * - 0x003
+     - BLOCKS_IN
+     - RO
+     - 0
+     - Headers accepted, modulo 2^32
+   * - 0x004
+     - BLOCKS_OUT
+     - RO
+     - 0
+     - Summaries transferred, modulo 2^32
+   * - 0x400 to 0x7FF
+     - RATE
+     - RW
+     - not reset
+     - Rate tables. Address bit 9 selects the table, bits 8:1 the 64-bit word, bit 0 the half (0 for bits 31:0)
+
+Other addresses read 0 and ignore writes. A write to a RATE half leaves the other
+half of the word unchanged.
+
+Rate class ``c`` uses table ``c >> 2``, words ``(c & 3) * 64`` to ``(c & 3) * 64 + 63``. Entry
+``e`` of the class is in word ``e >> 2`` of that range, bits ``16(e&3)+11:16(e&3)``.
+Bits ``16(e&3)+15:16(e&3)+12`` are stored but not used. The entry numbers are
+defined in the plan (Rates).
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A RATE read or write while an accepted block awaits or undergoes its rate load
+     - The access waits (no ``reg_ack``) until no accepted block awaits its rate load. While it waits, no header is accepted, so it cannot wait forever. Each accepted block therefore uses the tables that were in force when its header was accepted
+   * - The rate loader and a RATE access on the table memory
+     - The loader has the memory. The access is made in a cycle the loader does not use
+   * - A CONTROL write of ``hold`` and a header in the same cycle
+     - The header is accepted if it was offered before the write takes effect in the core. The order is free for the requester
+   * - A STATUS, BLOCKS_IN or BLOCKS_OUT read and a block event in the same cycle
+     - The read returns the value before or after the event. The order is free
+   * - Dispatch and a lane on one coefficient buffer
+     - Never meet. Dispatch writes only a free buffer, and a buffer is freed when the lane's forward pass over it ends
+   * - Traceback and forward pass on one survivor memory
+     - Never meet. A lane starts a forward pass after the traceback of its previous block has read the memory
+   * - Two lanes with finished blocks
+     - Output follows the order of header acceptance
+
+Resets
+------
+
+Each clock domain has its own active-low reset. Both are synchronized to their
+clock on assertion and on release, so no flop changes inside a setup window
+because of a reset. In each domain the synchronized reset first closes the
+handshake outputs, and one cycle later resets the logic and forces every clock
+gate of the domain open. On release both end together. Both clocks must run
+during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+     - ``coef_ready``, ``lvl_valid`` and ``sum_valid`` are low from the second ``clk`` edge after ``rst_n`` falls until the second edge after it rises. Every block in flight is lost: nothing more of it is sent, and a block whose header or coefficients were being sent must be sent again whole, header first. Registers and counters return to their reset values. Rate tables keep their contents. A register access not yet acknowledged gets ``reg_ack`` only after the reset, and is performed then (a second time if the reset cut it off after it was performed). An acknowledged access is unaffected
+   * - ``reg_rst_n`` alone
+     - 4 ``reg_clk`` cycles
+     - ``reg_ack`` is low from the second ``reg_clk`` edge after ``reg_rst_n`` falls, and ``reg_req`` is ignored until the second edge after it rises. An access in flight is performed once or not at all, and the requester must repeat it if it did not see ``reg_ack``. The core keeps running
+   * - Both
+     - Both lengths
+     - Each as above. An access is never acknowledged until both resets have ended
+
+The core reset is at least 16 ``clk`` cycles (about four ``reg_clk`` cycles) so that an
+acknowledge cut short by it has crossed to ``reg_clk`` and its read data has been
+taken before the access is performed again.
+
+No port accepts a transfer while the logic behind it is in reset: ``coef_ready`` is low
+during a core reset, ``reg_ack`` cannot rise during either reset, and no level or
+summary is offered.
+
+Modes and test
+--------------
+
+In functional mode ``scan_en`` is 0. In scan shift mode (``scan_en`` = 1, both clocks at
+100 MHz) the flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and every clock
+gate is open. Chains are inserted in the layout. In the RTL ``scan_out`` is 0.

@@ -1,0 +1,413 @@
+Bistort-DQE block plan
+======================
+
+Bistort-DQE chooses the quantized levels of one transform block at a time with an
+eight-state dependent-quantization trellis. It takes blocks of 4x4, 8x8, 16x16 or
+32x32 signed 16-bit coefficients, runs a forward pass over each block in reverse
+scan order with one scan position a cycle, follows the best path back, and sends
+the levels and a block summary. It is one flat block, top module ``bistort_dqe``,
+on ASAP7, closed at 1.1 GHz (909 ps) at SS, 0.63 V, 100 C with 5% OCV.
+
+The port-level behaviour, the header and summary layouts and the register map are
+in the interface document (Bistort-DQE interface). This document defines the
+function bit for bit, derives the word widths, and gives the floorplan and clocking.
+The reference model in ``model/`` implements this document and is the arbiter of
+every bit that the block sends.
+
+Units
+-----
+
+The parameter ``LANES`` sets the number of trellis lanes. Each lane owns two
+coefficient buffers (ping-pong), one survivor memory, a last-position and
+zero-group search unit and a traceback unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Job
+   * - Coefficient input and dispatch
+     - ``dqe_dispatch``
+     - 1
+     - Header decode, round-robin lane choice, 64-bit writes into a free coefficient buffer
+   * - Trellis lane
+     - ``dqe_lane``
+     - LANES
+     - Coefficient fetch, candidate levels and distortion (F stages), per-state templates, rate select, add-compare-select, survivor write
+   * - Last-position and zero-group search
+     - ``dqe_last_search``
+     - LANES
+     - Zero-run sums, last-position rates, start and group-skip candidate costs with their clamp, empty-block cost
+   * - Traceback
+     - ``dqe_traceback``
+     - LANES
+     - Reads the survivor memory and rebuilds the levels, four a cycle
+   * - Rate loader
+     - ``dqe_rate_load``
+     - 1
+     - Reads a block's rate class from the rate tables, scales by lambda, loads a lane's rate flops
+   * - Output merge
+     - ``dqe_out_merge``
+     - 1
+     - Level beats and one summary beat a block, in arrival order
+   * - Register port and bank
+     - ``dqe_reg_port``, ``dqe_regs``
+     - 1
+     - Four-phase port on ``reg_clk``, register bank and rate-table access on ``clk``
+   * - Wrappers
+     - ``dqe_sram_256x64``, ``dqe_sram_256x128``, ``dqe_clock_gate``, ``dqe_sync``, ``dqe_reset_sync``
+     -
+     - Every SRAM, clock gate and synchronizer is instantiated through these
+
+Memories
+--------
+
+All memories are single-port kit macros: ``fakeram_256x64`` (16.72 x 42 um) and
+``fakeram_256x128`` (16.72 x 84 um). Read data is valid in the cycle after the read
+and is registered there. The kit's simulation view ORs write data into the old word,
+so every simulation, netlists included, uses the project's own overwrite model of
+both macros (``tests/models/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - Coefficient buffers
+     - 256x64
+     - 2 x LANES
+     - One block, raster order, four coefficients a word (coefficient ``4w+i`` in bits ``16i+15:16i`` of word ``w``)
+   * - Survivor memory
+     - 256x128
+     - LANES
+     - Four survivor records a word, record of position ``n`` in word ``n>>2``, bits ``32(n&3)+31:32(n&3)``
+   * - Rate tables
+     - 256x64
+     - 2
+     - Rate entries of the eight rate classes, written through the register port
+
+The macro count is 3 x LANES + 2, which is 14 at four lanes.
+
+Block geometry and scan
+-----------------------
+
+A block is W x W coefficients with W = 4 << ``size`` (``size`` from the header).
+N = W x W. A coefficient's raster index is ``y*W + x``. The block is divided into
+4x4 groups, G = W/4 groups a row. Groups are numbered in raster order
+(``g = (y>>2)*G + (x>>2)``) and positions within a group in raster order
+(``p = (y&3)*4 + (x&3)``). The scan position is ``n = 16*g + p``, so group ``g`` holds
+positions ``16g`` to ``16g+15``. The forward pass visits n = N-1 down to 0.
+
+The neighbors of position (x, y) are (x+1, y), (x+2, y), (x, y+1), (x, y+2) and
+(x+1, y+1), where they lie inside the block. Every neighbor has a larger scan
+position than the position itself, so on any path its level is already decided
+when the position is visited. The largest scan distance to a neighbor is
+16(G+1) - 15, which is 129 at W = 32 ((3, 3) in a group to (0, 0) of the group
+diagonally below and right).
+
+Trellis states and quantizers
+-----------------------------
+
+A path is in one of eight states. The state before the first coded position is 0.
+After a level of parity ``p`` (``p = |k| & 1``) is coded in state ``s``, the next
+state is ``next(s, p) = ((s << 1) | p) & 7``. Every state therefore has exactly two
+predecessors, ``t >> 1`` (predecessor 0) and ``(t >> 1) | 4`` (predecessor 1), and the
+edge into ``t`` has parity ``t & 1``. The table is the binary de Bruijn graph of order
+three, so every state reaches every state in exactly three steps (k = 3, computed
+from the table by the model).
+
+State ``s`` codes its position with quantizer ``q(s) = s >> 2``. The reconstruction
+index of level ``k >= 0`` is ``r = 2k`` in quantizer 0, and ``r = 2k - 1`` for ``k >= 1``
+(``r = 0`` for ``k = 0``) in quantizer 1. The reconstructed magnitude is ``r * step``.
+
+Candidate levels
+----------------
+
+For a coefficient c (signed 16-bit), ``a = |c|`` (0 to 32,768) and the sign is
+``c < 0``. The base level is ``b = min((a * scale) >> 16, 4095)`` with the header's
+16-bit ``scale``. The candidates do not depend on the path:
+
+* odd candidate ``k1``: ``b`` if ``b`` is odd, else ``b + 1``
+* even candidate ``k0``: ``b`` if ``b`` is even, else ``b + 1``, replaced by 2 when it is 0
+* zero
+
+A level sent is ``k`` with the coefficient's sign (``-k`` when ``c < 0``), as a signed
+16-bit value. ``k`` is at most 4096.
+
+Distortion
+----------
+
+For quantizer ``q`` and level ``k``, ``e = a - r * step`` (a signed value; ``r * step`` is
+below 2^25), ``m = min(|e|, 65535)`` and ``D(q, k) = (m * m + 128) >> 8``, which is
+below 2^24. The zero level has ``D0 = (a * a + 128) >> 8`` (at most 2^22), the same
+in both quantizers. The zero-run term of a position is ``Z = min(D0, EMAX)`` with
+``EMAX = 2^18 - 1``.
+
+Rates
+-----
+
+A rate table entry is a 12-bit rate ``r`` in 1/32-bit units. The rate loader scales
+every entry of the block's rate class by the block's 12-bit ``lambda``:
+``R(e) = (r(e) * lambda) >> 8``, which is below 2^16 (at most 65,504). The entries
+of one rate class are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Use
+   * - ``set*48 + class*3 + bucket`` (0 to 95)
+     - Level rate. ``set`` is the coding state's quantizer, ``class`` the template class (0 to 15), ``bucket`` is 0, 1 or 2 for ``|k|`` = 0, 1 or at least 2
+   * - 96
+     - Group flag, group coded
+   * - 97
+     - Group flag, group not coded
+   * - 98
+     - Empty block
+   * - 99
+     - Unused
+   * - 100 + ``prefix(x)`` (100 to 109)
+     - Last-position column prefix
+   * - 110 + ``prefix(y)`` (110 to 119)
+     - Last-position row prefix
+
+The template class of a position on a path is the sum, over its neighbors in the
+block, of ``min(|k|, 3)`` of the path's level there (0 to 15, so no clip is needed).
+
+The rate of level ``k`` coded in state ``s`` with class ``cl`` is
+``R(q(s)*48 + cl*3 + min(k, 2))``, plus ``((2*floor(log2(k-1)) + 1) * lambda) >> 3``
+for ``k >= 2`` (the length of the remainder's zero-order Exp-Golomb code, 32 units a
+bit, scaled as the entries are).
+
+The last position (x, y) is coded as a prefix and a suffix per coordinate. For
+``v < 4`` the prefix is ``v`` and there is no suffix. Otherwise, with
+``L = floor(log2 v)``, the prefix is ``2L + ((v >> (L-1)) & 1)`` and the suffix has
+``L - 1`` bits. ``RL(n) = R(100 + prefix(x)) + R(110 + prefix(y)) + ((sx + sy) * lambda) >> 3``
+with ``sx`` and ``sy`` the suffix lengths.
+
+Edge costs
+----------
+
+An ordinary edge from state ``s`` to state ``t`` at position ``n`` codes one level with
+quantizer ``q(s)``, class ``cl`` taken from the path held by ``s``, and parity ``t & 1``.
+``G(n)`` is ``R(96)`` when ``n = 16g + 15`` with ``g > 0`` (the first position visited in
+a group other than group 0) and 0 otherwise. For a level ``k``:
+``C(k) = min(D(q(s), k) + rate + G(n), EMAX)``.
+
+* An odd edge codes ``k1`` and costs ``C(k1)``.
+* An even edge codes zero when ``C(0) <= C(k0)`` and ``k0`` otherwise, and costs the
+  smaller. Zero wins a tie.
+
+Because the cost depends on the path only through ``(q, class, parity)``, the F
+stages compute all 64 edge costs of a position (two quantizers, 16 classes, two
+parities) with the even-edge choice, and the loop only selects among them.
+
+Start and group-skip candidates
+-------------------------------
+
+A path starts at position ``n`` when ``n`` is its last nonzero position. Positions
+above ``n`` are zero and are not coded. The start candidate of state ``t`` in {0, 1} at
+position ``n`` is ``Zacc(n) + RL(n) + Es(t)``, where ``Zacc(n)`` is the sum of ``Z`` over
+positions ``n+1`` to ``N-1``, ``Es(0) = min(D(0, k0) + R(0*48 + 0*3 + min(k0,2)) + rem(k0), EMAX)``
+and ``Es(1)`` the same with ``k1``. The start state is 0 with class 0, and the
+group of the last position is coded by inference, so no ``G`` is added.
+
+A group ``g > 0`` that holds no nonzero level can be left uncoded. The group-skip
+candidate of state ``t`` at position ``n = 16g`` is ``S(16g+16, t) + Zg(g) + R(97)``, where
+``S(16g+16, t)`` is the state's cost on entry to the group and ``Zg(g)`` the sum of ``Z``
+over the group's sixteen positions. It exists where state ``t`` was valid on entry.
+The state does not change across a skipped group, and the path's levels in it are
+zero. Group 0 is always coded, so it has no skip candidate. The group of the last
+position and group 0 are coded by inference and pay no group flag.
+
+Add-compare-select
+------------------
+
+``S(n, t)`` is the cost of the best path that has coded positions ``N-1`` to ``n`` and is
+in state ``t``. No state is valid before position ``N-1``. At each position, state ``t``
+has up to four candidates, in this order:
+
+1. predecessor 0: ``S(n+1, t>>1) + E``, valid where that state was valid
+2. predecessor 1: ``S(n+1, (t>>1)|4) + E``, valid where that state was valid
+3. start (states 0 and 1 only), always valid
+4. group skip (``n = 16g``, ``g > 0``), valid where ``t`` was valid on entry
+
+The winner is the valid candidate that no earlier valid candidate equals or beats
+and no later valid candidate beats. Costs are 24-bit and wrap, and ``a`` beats ``b``
+when bit 23 of ``(a - b) mod 2^24`` is set. Every pair compared differs by less than
+2^23 (derived below), so this equals the order of the true costs. A state with
+no valid candidate stays invalid. States 0 and 1 are valid at every position, and
+all eight are valid from position ``N-3`` down.
+
+The path's cost at the end is ``S(0, t)`` for the state that no other beats (lowest
+index on a tie). The empty block (every level zero) costs the sum of ``Z`` over all
+positions plus ``R(98)``. It is chosen only when it is strictly below the best path's
+true cost. The comparison is exact, using the unwrapped trackers below.
+
+Start and skip clamp
+--------------------
+
+Zero-run sums reach 2^28, far beyond the 2^23 compare window, so the start and skip
+candidates are clamped before they enter the compare. For ``n <= N-4``, with
+``ref = S(n+3, 0)`` (state 0 is valid from ``N-1``), a start or skip candidate whose
+true cost exceeds ``ref + K`` is replaced by ``ref + K``, with ``K = 3,080,192``
+(0x2F0000). The excess is measured on unwrapped values: the search unit keeps a
+32-bit running ``Zacc`` and a 32-bit unwrapped copy of ``S(m, 0)``, advanced each
+cycle by the sign-extended 24-bit difference of consecutive ``S(m, 0)``. For
+``n >= N-3`` no clamp is applied, and none is needed, since those candidates are
+below ``3 * 2^18``. A clamped candidate never wins (shown below), so the clamp never
+changes a result.
+
+Bounds and word widths
+----------------------
+
+The widths are fixed with the interval form of range analysis of Affine Arithmetic
+Bit-width Analysis, Section III, in which each quantity carries a guaranteed range
+from the ranges of its inputs, and the integer ranges of the rate and distortion
+terms are bounded as in Arithmetic Transform Range Analysis, Section III, for
+polynomial datapaths of fixed-width inputs. The datapath here is small enough that
+exact integer intervals are used at every node, so no error term arises. The
+constants below are recomputed by the model (``model/bounds.py``) from the
+definitions above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+     - Width
+   * - ``a``, ``b``, ``k``
+     - 0 to 32,768, 0 to 4,095, 0 to 4,096
+     - 16, 12, 13 bits
+   * - ``r * step``
+     - 0 to 8,191 x 4,095
+     - 25 bits
+   * - ``D`` before the edge clamp
+     - 0 to 16,776,960
+     - 24 bits
+   * - Scaled rate ``R``
+     - 0 to 65,504
+     - 16 bits
+   * - Remainder term
+     - 0 to (23 x 4,095) >> 3 = 11,773
+     - 14 bits
+   * - ``RL``
+     - 0 to 2 x 65,504 + (6 x 4,095) >> 3 = 134,079
+     - 18 bits
+   * - Edge cost ``E``, ``Z``, ``Es``
+     - 0 to EMAX = 262,143
+     - 18 bits
+   * - ``Zacc``, zero-run sums, empty cost
+     - below 1,024 x 2^18 + 2^16
+     - 32 bits (unwrapped)
+   * - State cost ``S``
+     - modulo 2^24
+     - 24 bits
+
+The bound on every compare follows from four facts. Write ``M(m)`` for the smallest
+state cost at position ``m`` and ``Rmax = 65,504``.
+
+* An ordinary edge adds 0 to EMAX, so ``M(m) <= M(m+1) + EMAX`` and no ordinary
+  candidate is below ``M(m+1)``.
+* A start candidate at ``m`` is at least ``Zacc(m+j)`` and the start at ``m+j`` is a
+  candidate there, so it is at least ``M(m+j) - RLmax - EMAX`` for ``j`` = 1 to 3.
+* A skip candidate at ``m = 16g`` is at least ``M(m+1) - SK``, with
+  ``SK = 16 * Rmax = 1,048,064``, because the path that codes the group's zeros
+  reaches position ``m+1`` for at most the group's ``Z`` terms plus fifteen level rates
+  and one group flag.
+* Every state reaches every state in three steps, so ``S(m, t) <= M(m+3) + 3 * EMAX``.
+
+Over three positions there is at most one skip, so
+``M(m) >= M(m+3) - SK - RLmax - EMAX``, and the spread of the state costs at one
+position is at most ``U = 4 * EMAX + SK + RLmax = 2,230,715``. An ordinary candidate
+exceeds ``ref = S(n+3, 0)`` by at most ``U + 3 * EMAX = 3,017,144``, which is below K,
+so a candidate clamped to ``ref + K`` loses to both ordinary candidates of its state
+(valid from ``N-3`` down). Every candidate at ``n`` lies between
+``M(n+3) - SK - RLmax - EMAX`` and ``M(n+3) + U + K``, a window of
+``EMAX + U + K + SK + RLmax = 6,755,193``, below 2^23 = 8,388,608 by a factor of
+1.24. The same window bounds the state costs at the last position, and the step of
+``S(m, 0)`` from one position to the next, so the unwrapped tracker is exact. The model
+checks every compare of every block against 2^23, checks that no clamped candidate
+wins, and stops on a violation. The RTL asserts the compare bound in simulation.
+
+Survivor record
+---------------
+
+Each position's record is 32 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - ``b``, the base level
+   * - 12
+     - Sign (1 when ``c < 0``)
+   * - 13 + 2t
+     - Predecessor bit of state ``t`` (0 for predecessor 0)
+   * - 14 + 2t
+     - Candidate bit of state ``t`` (1 when its winning even edge coded zero)
+   * - 29, 30
+     - Start bit of state 0, state 1
+   * - 31
+     - Group-skip bit of state ``j`` at position ``16g + j`` for ``j < 8`` and ``g > 0``, else 0
+
+A state whose winner is a start or a skip has predecessor and candidate bits 0. A
+state whose winner is an odd edge has candidate bit 0. Bits of invalid states are 0.
+
+Traceback
+---------
+
+The traceback starts at position 0 in the final state (or emits zeros for an empty
+block) and moves up. At position ``n`` in state ``t``:
+
+* At ``n = 16g`` with ``g > 0`` and the skip bit of ``t`` set, positions ``16g`` to ``16g+15``
+  are zero and the walk goes on at ``16g+16`` in the same state.
+* Otherwise, for ``t`` in {0, 1} with its start bit set, the level is ``k0`` (``t = 0``)
+  or ``k1`` (``t = 1``), and every position above ``n`` is zero. ``n`` is the last position.
+* Otherwise the level is ``k1`` for odd ``t``, and zero or ``k0`` by the candidate bit for
+  even ``t``. The walk goes on at ``n+1`` in state ``(t >> 1) | (pred << 2)``.
+
+Levels leave in scan order, position 0 first, four a beat.
+
+Block summary
+-------------
+
+The summary holds the tag, the last position (0 for an empty block), the empty flag,
+the number of coded groups and the chosen cost modulo 2^24 (the empty cost for an
+empty block). A group is coded exactly when it holds a nonzero level, and group 0
+is counted as coded in every block that is not empty. The bit layout is in the
+interface document.
+
+Lane operation and throughput
+-----------------------------
+
+A lane runs a block's forward pass, then its traceback, then the next block's
+forward pass. The survivor memory is single-port and the traceback reads it from
+word 0 upward while a new forward pass would write it from the top down, so the two
+never overlap. The rate flops of the next block are loaded while the traceback runs.
+The coefficient buffer of a finished forward pass is free for dispatch at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase of one 32x32 block on a lane
+     - Cycles
+   * - Forward pass
+     - 1,024
+   * - Pipeline fill and drain
+     - about 16
+   * - Traceback, one survivor word a cycle
+     - 256 plus a few
+   * - Hand-offs
+     - about 8
+   * - Total, against the specification's 1,400
+     - about 1,310
+
+Dispatch writes 64 bits a cycle, so a 32x32 block takes 256 cycles to arrive and
+four lanes use about 1,024 of every 1,310 input cycles.
