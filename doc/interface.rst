@@ -336,8 +336,9 @@ acknowledge cut short by it has crossed to ``reg_clk`` and its read data has bee
 taken before the access is performed again.
 
 No port accepts a transfer while the logic behind it is in reset: ``coef_ready`` is low
-during a core reset, ``reg_ack`` cannot rise during either reset, and no level or
-summary is offered.
+and no level or summary is offered during a core reset, and ``reg_ack`` cannot rise
+during a register-port reset. During a core reset ``reg_ack`` can rise only for an
+access that the core performed before the reset began.
 
 Modes and test
 --------------
