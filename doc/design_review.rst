@@ -1,0 +1,103 @@
+Bistort-DQE design review
+=========================
+
+The plan was reviewed against the requirements before design work, and again
+later for the cases below marked R2. Each row gives the failing case that was
+shown, its severity, the fix taken (or the reason for none) and the project's own
+test or run that covers it. Test names are the testbench's runs (``+test=...``),
+the reference model's checks, and the run records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The kit's SRAM simulation view ORs write data into the old word, so a reused coefficient buffer stores 0x0003 OR 0x0004 = 0x0007 and old survivor bits stay set.
+     - Every simulation, netlists included, uses the project's overwrite models of both macros.
+     - ``+test=sram_rewrite`` (words rewritten with fewer ones in all three memory kinds), and every run, which reuses buffers.
+   * - DR-2
+     - high
+     - With the last position and the zero groups chosen outside the trellis, the levels already decided can belong to states the decoder never reaches, or a nonzero level can land in an uncoded group.
+     - Start and group-skip candidates enter the add-compare-select and are recorded in the 32-bit survivor record. The traceback derives the last position and the coded groups from the path.
+     - ``+test=directed`` (late starts, winning group skips, empty blocks) and all random blocks, bit for bit against the model. The model's generator fails when a directed event is not hit.
+   * - DR-3
+     - high
+     - Sixteen saturated zero candidates cost 16,777,200, so a skip-versus-code difference falls between 2^23 and 2^24 and its sign flips.
+     - Edge costs saturate at 2^18 - 1, and start and skip candidates are clamped to ``S(n+3, 0) + K`` measured on unwrapped values. The plan derives a window of 6,755,193 for every compare.
+     - ``model/bounds.py``, the model's assertion on every compare, the saturated group and the long zero run in ``+test=directed``, and the lane's simulation assertions.
+   * - DR-4
+     - high
+     - A synchronous reset acts only at the next edge, so a sender can retire a beat that the block drops, and ``reg_ack`` can stay high into a core reset with cleared read data.
+     - Reset assertion and release are synchronized. The handshake outputs are closed a cycle before the logic is reset. Register read data is held in a ``reg_clk`` flop, and a cut-off access is performed again.
+     - ``+test=reset_core``, ``+test=reset_reg`` and ``+test=reset_both`` at every phase of a beat and of a register access, with an access in the first cycle after each reset.
+   * - DR-5
+     - high
+     - A parity compare after the rate mux made the template-to-rate path about 1,200 ps at SS against 882 ps.
+     - The F stages compute the best edge cost per quantizer, class and parity. The loop keeps the class index, a 16:1 mux and the select, with no adder or compare after the mux.
+     - The placed timing at SS in the trial-placement run record, which lists the loop paths.
+   * - DR-6
+     - medium
+     - A 32x32 summary with 64 group flags, last position, cost and tag needs 99 bits on a 64-bit port.
+     - Group flags are not sent. A group is coded exactly when it holds a nonzero level, and group 0 counts as coded. The summary carries the coded-group count.
+     - Every run checks every summary field against the model.
+   * - DR-7
+     - medium
+     - A position's neighbors were decided up to 119 cycles earlier, so each state carries about 95 clipped levels and each decision drives about 350 selects.
+     - With raster-ordered groups the largest neighbor distance is 129, so each state holds 129 levels of 2 bits, plus a saved copy at group entry (see R2-1). Both are counted in the synthesis.
+     - The first synthesis's per-lane cell count and the placed loop timing in the trial runs.
+   * - DR-8
+     - medium
+     - Strict round robin with in-order output holds ``coef_ready`` low for about 1,000 cycles after a 32x32 block followed by seven 4x4 blocks.
+     - Dispatch passes over a lane with no free buffer, and the merge follows the order of acceptance.
+     - ``+test=mixed`` checks the order and reports its throughput.
+   * - DR-9
+     - medium
+     - A clock gate closed during reset keeps its flops from seeing the synchronous reset.
+     - Each domain's reset-close signal is ORed into every gate enable, one cycle before the logic reset.
+     - The four-state reset simulation (a later milestone) and the reset runs.
+   * - DR-10
+     - low
+     - Scale, step and square multiplies in series need about 2.9 ns at SS.
+     - Six F stages, with the fill counted in the throughput.
+     - The placed timing of the F stages in the trial-placement run record, and ``FIGURE lane_block_cycles`` in ``+test=workload``.
+   * - DR-11
+     - medium
+     - Coming nearest 80,000 placed instances can pick five lanes, with 17 macros in an outline planned for 14.
+     - LANES is set from the first synthesis and placement, and the floorplan places lanes and memories by query.
+     - The first synthesis and placement records in ``runs/``.
+   * - DR-12
+     - low
+     - The locked ceiling of 160,000 cells allows twice the planned size.
+     - None. The ceiling leaves room for synthesis settings. The count is tracked against 80,000 and against what one sign-off run fits (about 110,000 synthesized cells).
+     - The cell counts in ``runs/`` and the README.
+   * - R2-1
+     - high
+     - A group-skip candidate that wins continues with the neighbor template of a path that was overwritten during the group, so later contexts and rates are wrong.
+     - Every state's template is saved at group entry, and the skip candidate selects the saved template and its precomputed next edge costs.
+     - ``+test=directed`` blocks with winning skips where the state was taken over inside the group, against the model.
+   * - R2-2
+     - high
+     - A clamp at 2^21 over the minimum lets a clamped start or skip candidate beat a cheaper ordinary path, since the spread of state costs can exceed 3 x 2^20.
+     - The clamp is ``S(n+3, 0) + K`` with K = 3,080,192 above every possible ordinary candidate, the excess is measured on unwrapped values, and every compare is rechecked against 2^23.
+     - ``model/bounds.py`` and the model's assertion that no clamped candidate wins, on every block of every case.
+   * - R2-3
+     - high
+     - An unsynchronized reset assertion moves ``coef_ready``, ``lvl_valid``, ``sum_valid`` and the clock-gate enables inside the setup window of running neighbors.
+     - Assertion is synchronized as well as release. The handshake outputs close from a flop, and the logic reset and gate override follow a cycle later. The minimum reset lengths include these cycles.
+     - The reset runs and the static timing of the reset flops to the output ports.
+   * - R2-4
+     - medium
+     - Rate-table writes made while a block is accepted but not yet loaded change that block's rates, or mix old and new.
+     - A table access waits while any accepted block awaits or undergoes its rate load, no header is accepted while it waits, and the loader has the memory. STATUS shows ``rate_busy``.
+     - ``+test=regs`` with the rates-switch case, whose expected output assumes exactly this rule.
+   * - B-1
+     - medium
+     - Found in the derivation of the bounds: with 20-bit candidate costs the start and skip drops make the compare window exceed 2^23.
+     - Candidate costs saturate at 18 bits, which the plan's window derivation uses.
+     - ``model/bounds.py``.
