@@ -265,14 +265,18 @@ changes a result.
 Bounds and word widths
 ----------------------
 
-The widths are fixed with the interval form of range analysis of Affine Arithmetic
-Bit-width Analysis, Section III, in which each quantity carries a guaranteed range
-from the ranges of its inputs, and the integer ranges of the rate and distortion
-terms are bounded as in Arithmetic Transform Range Analysis, Section III, for
-polynomial datapaths of fixed-width inputs. The datapath here is small enough that
-exact integer intervals are used at every node, so no error term arises. The
-constants below are recomputed by the model (``model/bounds.py``) from the
-definitions above.
+The widths follow the static range analysis of Affine Arithmetic Bit-width
+Analysis, Section III: each input's range is given, the datapath is evaluated
+symbolically, and every node's integer width is taken from its guaranteed range.
+No fractional bits arise, because every shift in the datapath rounds or truncates
+to an integer. The products and squares are polynomials of the inputs, and
+Arithmetic Transform Range Analysis, Section III shows that interval bounds of
+correlated terms can be pessimistic and computes the exact range instead. Every
+polynomial here is either monotone in each input over the input box (``a * scale``,
+``r * step``, ``r * lambda``) or the square of a value that is saturated first
+(``m * m``), so its exact range is reached at a corner of the box. The model
+(``model/bounds.py``) evaluates the bounds there and recomputes every constant
+below from the definitions above.
 
 .. list-table::
    :header-rows: 1
