@@ -415,3 +415,141 @@ The coefficient buffer of a finished forward pass is free for dispatch at once.
 
 Dispatch writes 64 bits a cycle, so a 32x32 block takes 256 cycles to arrive and
 four lanes use about 1,024 of every 1,310 input cycles.
+
+The loop
+--------
+
+Everything that does not depend on this cycle's decisions is computed ahead of the
+loop. The loop stage holds, for each state, its 24-bit cost and valid bit, its
+template (the clipped levels ``min(|k|, 3)`` of the path's positions ``n+1`` to
+``n+129``, 258 bits), and the registered costs of its two outgoing edges. In one
+cycle each state adds its cost to the cost of each incoming edge, compares its
+candidates by the sign of their 24-bit differences, and loads the winner's cost,
+template and next-position edge costs. The next edge costs of each incoming edge
+were chosen in the same cycle from that edge's shifted template: a class index from
+five template taps and a 16:1 mux of the F stages' per-class costs. The start and
+skip templates do not depend on the path, so their next edge costs are prepared
+outside the loop. No adder or compare follows the mux. Each state also keeps its
+template as it was at group entry (113 slots), which a winning group skip takes up
+again with sixteen zero levels in front.
+
+.. list-table:: Loop budget at SS, LVT, to be confirmed by placed timing
+   :header-rows: 1
+
+   * - Item
+     - ACS path, ps
+     - Template-to-rate path, ps
+   * - Period less 27 ps uncertainty
+     - 882
+     - 882
+   * - Scan flop clock-to-output and setup
+     - 115
+     - 115
+   * - OCV, 5% of the data path
+     - 38
+     - 32
+   * - 4:2 compression of the two sums
+     - 200
+     -
+   * - 24-bit sign tree
+     - 275
+     -
+   * - Template shift and class index
+     -
+     - 190
+   * - 16:1 mux of per-class edge costs
+     -
+     - 185
+   * - Decision fanout (about 600 loads, duplicated sign tree)
+     - 110
+     - 110
+   * - Select into the registers
+     - 50
+     - 50
+   * - Remaining margin
+     - 94
+     - 200
+
+SLVT goes on these two paths first. The rate flops feed the F stages only.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - 909 ps
+     - 10 ns
+     - Everything but the register port
+   * - ``reg_clk``
+     - 3.636 ns
+     - 10 ns
+     - ``dqe_reg_port``, asynchronous to ``clk``
+
+Each domain has an active-low reset (``rst_n``, ``reg_rst_n``). ``dqe_reset_sync`` samples
+it with two synchronizer flops, so assertion and release are both synchronous, and
+a third flop follows. The second stage closes the domain's handshake outputs
+(``coef_ready``, ``lvl_valid``, ``sum_valid`` in the core, ``reg_ack`` on the register
+port) and opens every clock gate, and the third stage resets the logic one cycle
+later. Both end on the same edge. No flop has an asynchronous reset, since no ASAP7
+scan flop has one. Control flops reset synchronously and pure data flops are not
+reset.
+
+The register port crosses with a four-phase level handshake through a two-flop
+``dqe_sync`` each way. Address, write data and read data are held in flops while
+their request or acknowledge is high, so they cross qualified by the handshake.
+Constraints bound every crossing path with ``set_max_delay`` and leave its hold
+check out. The core reset lasts at least 16 ``clk`` cycles so that an acknowledge
+cut short by it has crossed and its read data has been taken before the access is
+performed again.
+
+Modes, scan and clock gating
+----------------------------
+
+The modes are ``func`` and ``shift``. Full scan uses 16 chains balanced to within one
+flop, ``scan_in[15:0]`` to ``scan_out[15:0]`` under ``scan_en``. SDFH scan flops are
+swapped in after the floorplan and stitched by placement. A chain that passes from
+one clock to the other gets a lockup latch. Synchronizer flops are not scan flops.
+Clock gating uses the kit's ICG cell through ``dqe_clock_gate``, with ``scan_en`` on the
+test enable. The rate flops are gated to their load, and the lane datapaths are
+gated when idle.
+
+Floorplan
+---------
+
+The outline is an L: a rectilinear die with the north-east quarter of its bounding
+box cut away for the abutting forward transform block. The first estimate of
+12,636 um2 of macros and about 23,000 um2 of cells at 62% utilization gives a
+bounding box of about 290 x 290 um. The first synthesis replaces these numbers,
+and the outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - Notch's south-facing inner edge
+     - ``coef_``
+   * - West edge, around the elbow
+     - ``lvl_``, ``sum_``
+   * - South edge, near its middle
+     - ``reg_``, ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``, ``scan_``
+
+The SRAMs sit along the outer edges with their pin edge turned toward the logic
+they serve and about 10 um of channel at each pin edge. Lanes 0, 1 and 2 wrap the
+south-east, south-west and north-west corners, each with its coefficient pair
+along one edge and its survivor memory along the other. Lane 3 takes the inner
+corner, with its coefficient pair on the notch's west-facing edge. The rate tables
+form an interior column in the elbow beside the rate loader and the register bank.
+Dispatch sits under the coefficient pins, the output merge by the west pins and
+the register port by the south pins.
+
+The power grid uses M1 and M2 rails, M5 and M6 straps, M7 straps at a wide pitch,
+and M8 and M9 for power only. Signals route on M2 to M7. The IR analysis feeds each
+rail at bump sites assumed every 50 um in each direction, as points on the M9
+straps under each 16 um pad. Static drop must stay within 3% per rail.
