@@ -1,0 +1,411 @@
+# Test case generator
+
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dqe_format as fmt  # noqa: E402
+import dqe_model as model  # noqa: E402
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+MAX_POSITIONS = 40_000
+
+
+# Rate tables
+
+def bits(probability):
+    return -math.log2(max(probability, 1e-6))
+
+
+def realistic_class(rng, junk_high=False):
+    """Rate entries of one class, shaped like a context-coded level model."""
+    entries = [0] * fmt.CLASS_ENTRIES
+    tilt = rng.uniform(0.7, 1.3)
+    for level_set in (0, 1):
+        for cl in range(16):
+            p_zero = min(0.95, max(0.08, (0.92 - 0.055 * cl * tilt) - 0.06 * level_set))
+            p_one = min(0.85, max(0.2, 0.65 - 0.025 * cl))
+            units = (bits(p_zero),
+                     bits(1 - p_zero) + bits(p_one) + 1,
+                     bits(1 - p_zero) + bits(1 - p_one) + 2)
+            for bucket, cost in enumerate(units):
+                value = round(32 * cost) + rng.randint(-3, 3)
+                entries[level_set * 48 + cl * 3 + bucket] = min(4095, max(0, value))
+    p_coded = rng.uniform(0.3, 0.8)
+    entries[model.ENTRY_GROUP_CODED] = round(32 * bits(p_coded))
+    entries[model.ENTRY_GROUP_SKIPPED] = round(32 * bits(1 - p_coded))
+    entries[model.ENTRY_EMPTY] = rng.randint(16, 160)
+    entries[99] = rng.randrange(4096)
+    for prefix in range(10):
+        entries[100 + prefix] = min(4095, 24 + 30 * prefix + rng.randint(0, 8))
+        entries[110 + prefix] = min(4095, 24 + 30 * prefix + rng.randint(0, 8))
+    for entry in range(120, fmt.CLASS_ENTRIES):
+        entries[entry] = rng.randrange(4096)
+    if junk_high:
+        entries = [value | (rng.randrange(16) << 12) for value in entries]
+    return entries
+
+
+def random_class(rng, junk_high=False):
+    entries = [rng.randrange(4096) for _ in range(fmt.CLASS_ENTRIES)]
+    if junk_high:
+        entries = [value | (rng.randrange(16) << 12) for value in entries]
+    return entries
+
+
+# Block parameters and coefficients
+
+def sensible_header(rng, size, rate_class, tag):
+    step = int(round(math.exp(rng.uniform(math.log(12), math.log(1400)))))
+    scale = min(65535, round(65536 / (2 * step) * rng.uniform(0.9, 1.1)))
+    lam = round(step * step / 213 * math.exp(rng.uniform(math.log(0.25), math.log(4))))
+    return {"size": size, "rate_class": rate_class, "step": step, "scale": scale,
+            "lambda": min(4095, max(1, lam)), "tag": tag}
+
+
+def clip16(value):
+    return max(-32768, min(32767, int(value)))
+
+
+def natural_coefs(rng, size, step):
+    """Coefficients that fall off with frequency, with a heavy tail and rare large values."""
+    width = fmt.block_width(size)
+    peak = step * math.exp(rng.uniform(math.log(0.5), math.log(60)))
+    decay = rng.uniform(0.08, 0.35) * 32 / width
+    coefs = []
+    for y in range(width):
+        for x in range(width):
+            sigma = peak * math.exp(-decay * (x + y)) + 1
+            magnitude = rng.expovariate(1 / sigma)
+            roll = rng.random()
+            if roll < 0.02:
+                magnitude *= rng.paretovariate(1.1) * 4
+            elif roll < 0.0215:
+                magnitude = rng.uniform(12000, 32768)
+            value = magnitude if rng.random() < 0.5 else -magnitude
+            coefs.append(clip16(value))
+    return coefs
+
+
+def raster_of(size, n):
+    return model.geometry(size).raster[n]
+
+
+# Case assembly
+
+class Case:
+    def __init__(self, name, rates_a, rates_b=None, switch_block=None):
+        self.name = name
+        self.rates_a = rates_a
+        self.rates_b = rates_b
+        self.switch_block = switch_block
+        self.blocks = []
+        self.extra_beats = {}
+        self.events = {}
+
+    def add(self, header, coefs, note=""):
+        self.blocks.append((header, coefs, note))
+
+    def positions(self):
+        return sum(len(coefs) for _, coefs, _ in self.blocks)
+
+    def rates_for(self, index):
+        if self.rates_b is not None and index >= self.switch_block:
+            return self.rates_b
+        return self.rates_a
+
+
+def count(events, name, amount=1):
+    events[name] = events.get(name, 0) + amount
+
+
+def run_case(case, rng_junk=None):
+    """Run every block through the model, collect events and write the case files."""
+    if case.positions() > MAX_POSITIONS:
+        raise SystemExit(f"{case.name}: {case.positions()} positions, above {MAX_POSITIONS}")
+    input_lines, level_lines, summary_lines = [], [], []
+    events = {}
+    results = []
+    for index, (header, coefs, note) in enumerate(case.blocks):
+        for head, data in case.extra_beats.get(index, []):
+            input_lines.append((head << 128) | data)
+        ignored = rng_junk.getrandbits(67) if rng_junk else 0
+        input_lines.append((1 << 128) | fmt.header_beat(header, ignored))
+        for beat in fmt.coefficient_beats(coefs):
+            head = rng_junk.randrange(2) if rng_junk else 0
+            input_lines.append((head << 128) | beat)
+
+        levels, summary_word, trace = model.run_block(header, coefs, case.rates_for(index))
+        results.append((levels, summary_word, trace))
+        for last, data in fmt.level_beats(levels):
+            level_lines.append((last << 64) | data)
+        summary_lines.append(summary_word)
+        tally(events, trace, note)
+
+    path = os.path.join(CASES_DIR, case.name)
+    os.makedirs(path, exist_ok=True)
+    fmt.write_hex(os.path.join(path, "rates_a.hex"), case.rates_a, 16)
+    rates_b_path = os.path.join(path, "rates_b.hex")
+    if case.rates_b is not None:
+        fmt.write_hex(rates_b_path, case.rates_b, 16)
+    elif os.path.exists(rates_b_path):
+        os.remove(rates_b_path)
+    fmt.write_hex(os.path.join(path, "input.hex"), input_lines, 33)
+    fmt.write_hex(os.path.join(path, "levels.hex"), level_lines, 17)
+    fmt.write_hex(os.path.join(path, "summary.hex"), summary_lines, 16)
+    switch = case.switch_block if case.rates_b is not None else len(case.blocks)
+    fmt.write_hex(os.path.join(path, "counts.hex"),
+                  [len(input_lines), len(level_lines), len(summary_lines), switch], 1)
+    case.events = events
+    return results
+
+
+def tally(events, trace, note):
+    count(events, "blocks")
+    count(events, "positions", len(trace["steps"]))
+    if trace["empty"]:
+        count(events, "empty blocks")
+    elif trace["last"] <= 1:
+        count(events, f"start at position {trace['last']}")
+    if trace["empty_cost"] == trace["best_cost"]:
+        count(events, "empty-versus-path ties")
+    if trace["skipped_groups"]:
+        count(events, "blocks with a winning group skip")
+        count(events, "groups skipped on final paths", len(trace["skipped_groups"]))
+    for step in trace["steps"]:
+        if any(step["start_clamped"]):
+            count(events, "start candidates clamped", sum(step["start_clamped"]))
+        if any(step["skip_clamped"]):
+            count(events, "skip candidates clamped", sum(step["skip_clamped"]))
+        if model.SKIP in step["winner"]:
+            count(events, "skip candidates winning a state", step["winner"].count(model.SKIP))
+    count(events, "compares", trace["compares"])
+    events["largest compare difference"] = max(events.get("largest compare difference", 0),
+                                               trace["largest_difference"])
+    if note:
+        count(events, note)
+
+
+def report(case):
+    print(f"{case.name}: {len(case.blocks)} blocks, {case.positions()} positions")
+    for name in sorted(case.events):
+        print(f"    {name}: {case.events[name]}")
+
+
+# Cases
+
+def workload_case():
+    rng = random.Random(0x5EED01)
+    classes = [realistic_class(rng) for _ in range(8)]
+    case = Case("workload", fmt.rate_image(classes))
+    for index in range(24):
+        header = sensible_header(rng, 3, index % 8, rng.randrange(65536))
+        case.add(header, natural_coefs(rng, 3, header["step"]))
+    return case
+
+
+def mixed_case():
+    rng = random.Random(0x5EED02)
+    classes = [realistic_class(rng) for _ in range(8)]
+    case = Case("mixed", fmt.rate_image(classes))
+    header = sensible_header(rng, 3, rng.randrange(8), 0x3232)
+    case.add(header, natural_coefs(rng, 3, header["step"]))
+    for index in range(7):
+        header = sensible_header(rng, 0, rng.randrange(8), 0x0400 + index)
+        case.add(header, natural_coefs(rng, 0, header["step"]))
+    sizes = [3, 0, 0, 1, 2, 1, 0, 3, 2, 2, 1, 0, 3, 1, 1, 0, 2, 3, 0, 1]
+    rng.shuffle(sizes)
+    for index, size in enumerate(sizes):
+        header = sensible_header(rng, size, rng.randrange(8), 0x1000 + index)
+        case.add(header, natural_coefs(rng, size, header["step"]))
+    return case
+
+
+def rates_switch_case():
+    rng = random.Random(0x5EED03)
+    rates_a = fmt.rate_image([realistic_class(rng, junk_high=True) for _ in range(8)])
+    rates_b = fmt.rate_image([realistic_class(rng, junk_high=True) for _ in range(8)])
+    case = Case("rates_switch", rates_a, rates_b, switch_block=8)
+    for index in range(16):
+        size = 2 if index % 3 else 1
+        header = sensible_header(rng, size, rng.randrange(8), 0xA000 + index)
+        case.add(header, natural_coefs(rng, size, header["step"]))
+    return case
+
+
+def random_case():
+    rng = random.Random(0x5EED04)
+    classes = [realistic_class(rng, junk_high=True) if c % 2 else random_class(rng, junk_high=True)
+               for c in range(8)]
+    case = Case("random", fmt.rate_image(classes))
+    for index in range(300):
+        size = rng.choices((0, 1, 2), weights=(50, 35, 15))[0]
+        positions = fmt.block_width(size) ** 2
+        if rng.random() < 0.5:
+            header = sensible_header(rng, size, rng.randrange(8), rng.randrange(65536))
+            coefs = natural_coefs(rng, size, header["step"])
+        else:
+            header = {"size": size, "rate_class": rng.randrange(8), "step": rng.randrange(4096),
+                      "scale": rng.randrange(65536), "lambda": rng.randrange(4096),
+                      "tag": rng.randrange(65536)}
+            spread = rng.choice((4, 64, 1024, 32768))
+            density = rng.random()
+            coefs = [clip16(rng.uniform(-spread, spread)) if rng.random() < density else 0
+                     for _ in range(positions)]
+        case.add(header, coefs)
+        if rng.random() < 0.05:
+            case.extra_beats[index] = [(0, rng.getrandbits(128))]
+    return case
+
+
+def directed_rates(rng):
+    classes = [realistic_class(rng) for _ in range(6)]
+
+    # Make skipping cheap in class 5
+    skip_friendly = classes[5]
+    skip_friendly[model.ENTRY_GROUP_CODED] = 900
+    skip_friendly[model.ENTRY_GROUP_SKIPPED] = 4
+    for cl in range(16):
+        for level_set in (0, 1):
+            skip_friendly[level_set * 48 + cl * 3] = 40
+
+    # Class 6 is all zero and class 7 all at full scale
+    classes.append([0] * fmt.CLASS_ENTRIES)
+    classes.append([4095] * fmt.CLASS_ENTRIES)
+    return fmt.rate_image(classes)
+
+
+def directed_case():
+    rng = random.Random(0x5EED05)
+    case = Case("directed", directed_rates(rng))
+    tag = iter(range(0xD000, 0xE000))
+
+    def header(size, rate_class=0, step=64, scale=512, lam=None):
+        lam = min(4095, max(1, step * step // 213)) if lam is None else lam
+        return {"size": size, "rate_class": rate_class, "step": step, "scale": scale,
+                "lambda": lam, "tag": next(tag)}
+
+    def single(size, n, value):
+        coefs = [0] * fmt.block_width(size) ** 2
+        coefs[raster_of(size, n)] = value
+        return coefs
+
+    # Start at the lowest positions
+    for size in (0, 1, 3):
+        for n in (0, 1):
+            case.add(header(size), single(size, n, 3000 * (1 if n else -1)), "late start block")
+
+    # Long zero run before a large last coefficient
+    for size in (2, 3):
+        coefs = single(size, fmt.block_width(size) ** 2 - 1, 20000)
+        coefs[0] = 900
+        case.add(header(size, step=200, scale=164), coefs, "long zero run block")
+
+    # Groups where skipping wins
+    for size in (1, 2, 3):
+        width = fmt.block_width(size)
+        coefs = [0] * width * width
+        for n in range(width * width):
+            group = n >> 4
+            if group == 0 or group == (width * width // 16) - 1:
+                coefs[raster_of(size, n)] = rng.choice((-1, 1)) * rng.randint(200, 900)
+            elif group % 3 == 1:
+                coefs[raster_of(size, n)] = rng.randint(-20, 20)
+            elif group % 3 == 2:
+                coefs[raster_of(size, n)] = rng.randint(-300, 300)
+        case.add(header(size, rate_class=5, step=64, scale=512), coefs, "skip block")
+
+    # Saturated group of sixteen 16384 magnitudes
+    for size in (1, 3):
+        width = fmt.block_width(size)
+        coefs = [clip16(rng.gauss(0, 60)) for _ in range(width * width)]
+        group = (width * width // 16) // 2
+        for n in range(16 * group, 16 * group + 16):
+            coefs[raster_of(size, n)] = rng.choice((-16384, 16384))
+        case.add(header(size, step=100, scale=328), coefs, "saturated group block")
+
+    # Extreme coefficient values
+    coefs = [rng.choice((-32768, 32767, 0, 5)) for _ in range(256)]
+    coefs[0], coefs[255] = -32768, 32767
+    case.add(header(2, step=500, scale=66), coefs, "extreme coefficient block")
+    case.add(header(0, step=4095, scale=65535, lam=4095), [-32768, 32767] * 8, "extreme coefficient block")
+
+    # Step, scale and lambda limits
+    natural = natural_coefs(rng, 2, 80)
+    for step, scale, lam in ((0, 400, 30), (4095, 8, 4095), (80, 0, 30), (80, 65535, 30),
+                             (80, 410, 0), (80, 410, 4095), (0, 0, 0), (4095, 65535, 4095)):
+        case.add(header(2, rate_class=rng.randrange(6), step=step, scale=scale, lam=lam),
+                 list(natural), "parameter limit block")
+
+    # Rates at full scale
+    for size in (0, 2):
+        coefs = natural_coefs(rng, size, 300)
+        case.add(header(size, rate_class=7, step=300, scale=109, lam=4095), coefs, "full-scale rate block")
+
+    # Empty blocks and ties
+    for size in (0, 1, 3):
+        case.add(header(size), [0] * fmt.block_width(size) ** 2, "all-zero block")
+    for size in (0, 2):
+        coefs = [rng.randint(-40, 40) for _ in range(fmt.block_width(size) ** 2)]
+        case.add(header(size, step=64, scale=512, lam=2000), coefs, "tiny block")
+    for size in (0, 1):
+        case.add(header(size, rate_class=6, step=0, scale=0, lam=0), [0] * fmt.block_width(size) ** 2,
+                 "tie block")
+    return case
+
+
+DIRECTED_REQUIREMENTS = (
+    "start at position 0",
+    "start at position 1",
+    "blocks with a winning group skip",
+    "start candidates clamped",
+    "skip candidates clamped",
+    "empty blocks",
+    "empty-versus-path ties",
+)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases of tests/cases from the model.")
+    parser.add_argument("cases", nargs="*", help="case names, all when none")
+    args = parser.parse_args()
+
+    builders = {
+        "workload": workload_case,
+        "mixed": mixed_case,
+        "directed": directed_case,
+        "rates_switch": rates_switch_case,
+        "random": random_case,
+    }
+    failed = False
+    for name in args.cases or builders:
+        case = builders[name]()
+        print(f"{name}: running the model")
+        junk = random.Random(0x0BAD) if name == "random" else None
+        run_case(case, junk)
+        report(case)
+        if name == "directed":
+            for requirement in DIRECTED_REQUIREMENTS:
+                if not case.events.get(requirement):
+                    print(f"FAIL directed: no '{requirement}' event")
+                    failed = True
+        if name == "rates_switch":
+            differing = 0
+            for index in range(case.switch_block, len(case.blocks)):
+                header, coefs, _ = case.blocks[index]
+                with_a = model.run_block(header, coefs, case.rates_a)
+                with_b = model.run_block(header, coefs, case.rates_b)
+                differing += with_a[1] != with_b[1]
+            print(f"    blocks after the switch whose summary depends on the tables: {differing}")
+            if not differing:
+                print("FAIL rates_switch: the second tables change no result")
+                failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
