@@ -1,0 +1,18 @@
+# Tool commands for the flow
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+THREADS := 8
+
+# Synthesis
+SYNTHESIS := gatesyn tools/synth.tcl
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+
+# Layout stages
+LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | tail -1)
+
+# Pictures
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
+PICTURE_VERSION := $(shell openroad -version 2>/dev/null | tail -1)
