@@ -1,0 +1,231 @@
+# Floorplan
+
+source flow/common.tcl
+
+read_verilog $synth_dir/$top_module.v
+link_design $top_module
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+source flow/rc.tcl
+set_dont_use $dont_use_cells
+
+# Snap the outline to sites and rows
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+set margin $core_margin
+set die_right [expr {2 * $margin + [snap [expr {$die_width - 2 * $margin}] $site_width]}]
+set die_top [expr {2 * $margin + [snap [expr {$die_height - 2 * $margin}] $row_height]}]
+set notch_x [expr {2 * $margin + [snap [expr {$die_right - $notch_width - 2 * $margin}] $site_width]}]
+set notch_y [expr {2 * $margin + [snap [expr {$die_top - $notch_height - 2 * $margin}] $row_height]}]
+
+# Make the L-shaped die and core
+# The north-east quarter is cut away for the abutting transform block.
+set die_polygon [list 0 0 $die_right 0 $die_right $notch_y $notch_x $notch_y $notch_x $die_top 0 $die_top]
+set left $margin
+set bottom $margin
+set right [expr {$die_right - $margin}]
+set top [expr {$die_top - $margin}]
+set notch_left [expr {$notch_x - $margin}]
+set notch_bottom [expr {$notch_y - $margin}]
+set core_polygon [list $left $bottom $right $bottom $right $notch_bottom $notch_left $notch_bottom $notch_left $top $left $top]
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "die %.3f x %.3f um, notch %.3f x %.3f um" $die_right $die_top [expr {$die_right - $notch_x}] [expr {$die_top - $notch_y}]]
+
+# Close the notch to routing
+# Global routing cells straddle the notch's edges, so wires could stray past the
+# outline. The obstructions stand 0.1 um off the edges, clear of the pins there.
+set gap 0.1
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  odb::dbObstruction_create [ord::get_db_block] $layer \
+    [ord::microns_to_dbu [expr {$notch_x + $gap}]] [ord::microns_to_dbu [expr {$notch_y + $gap}]] \
+    [ord::microns_to_dbu $die_right] [ord::microns_to_dbu $die_top]
+}
+
+# Find the macros
+set block [ord::get_db_block]
+set lane_macros {}
+set rate_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set plain [string map {\\ {}} [$inst getName]]
+  if {[regexp {gen_lane\[(\d+)\]\.u_(coef_mem0|coef_mem1|surv_mem)\.u_macro$} $plain -> lane kind]} {
+    dict set lane_macros $lane $kind $inst
+  } elseif {[regexp {^u_rate_mem([01])\.u_macro$} $plain -> index]} {
+    dict set rate_macros rate$index $inst
+  } else {
+    error "macro $plain has no place in the arrangement"
+  }
+}
+set lanes [dict size $lane_macros]
+puts "found $lanes lanes and [dict size $rate_macros] rate tables"
+
+# Arrange the macros
+# Each entry is a lower-left corner and an orientation. The macros' pins all lie on
+# one long side, west in R0 and east in MY, so the orientation turns them to the logic.
+set w 16.72
+set coef_height 42.0
+set surv_height 84.0
+set ch $macro_channel
+set h $macro_halo
+set lane_slots [list \
+  [dict create \
+    surv_mem [list [expr {$right - $w}] $bottom R0] \
+    coef_mem1 [list [expr {$right - 2 * $w - $ch}] $bottom R0] \
+    coef_mem0 [list [expr {$right - 3 * $w - 2 * $ch}] $bottom MY]] \
+  [dict create \
+    surv_mem [list $left $bottom MY] \
+    coef_mem0 [list [expr {$left + $w + $ch}] $bottom MY] \
+    coef_mem1 [list [expr {$left + 2 * $w + 2 * $ch}] $bottom R0]] \
+  [dict create \
+    surv_mem [list $left [expr {$top - $surv_height}] MY] \
+    coef_mem0 [list [expr {$left + $w + $ch}] [expr {$top - $coef_height}] MY] \
+    coef_mem1 [list [expr {$left + 2 * $w + 2 * $ch}] [expr {$top - $coef_height}] R0]] \
+  [dict create \
+    coef_mem0 [list [expr {$notch_left - $w}] [expr {$top - $coef_height}] R0] \
+    coef_mem1 [list [expr {$notch_left - $w}] [expr {$top - 2 * $coef_height - $h}] R0] \
+    surv_mem [list [expr {$notch_left - 2 * $w - $ch - 20.0}] [expr {$top - $coef_height - $ch - $surv_height}] MY]] \
+  [dict create \
+    surv_mem [list [expr {($notch_left + $right) / 2 - $w - $ch / 2}] [expr {$bottom + $coef_height + $ch}] MY] \
+    coef_mem0 [list [expr {($notch_left + $right) / 2 + $ch / 2}] [expr {$bottom + $coef_height + $ch}] R0] \
+    coef_mem1 [list [expr {($notch_left + $right) / 2 + $ch / 2}] [expr {$bottom + 2 * $coef_height + $ch + $h}] R0]] \
+]
+set rate_slots [dict create \
+  rate1 [list [expr {$notch_left - $w}] [expr {$notch_bottom - $coef_height}] MY] \
+  rate0 [list [expr {$notch_left - $w}] [expr {$notch_bottom - 2 * $coef_height - $h}] MY]]
+if {$lanes > [llength $lane_slots]} {
+  error "the arrangement has room for [llength $lane_slots] lanes, not $lanes"
+}
+
+# Place a macro on the nearest grid point that keeps it in the L-shaped core
+proc inside_core {x0 y0 x1 y1} {
+  global left right bottom top notch_left notch_bottom
+  set margin 1e-6
+  return [expr {$x0 >= $left - $margin && $y0 >= $bottom - $margin && $x1 <= $right + $margin && $y1 <= $top + $margin
+    && !($x1 > $notch_left + $margin && $y1 > $notch_bottom + $margin)}]
+}
+proc put_macro {inst x y orient} {
+  global macro_grid_x macro_grid_y
+  set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+  set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+  set best {}
+  foreach grid_x [list [expr {floor($x / $macro_grid_x)}] [expr {ceil($x / $macro_grid_x)}]] {
+    foreach grid_y [list [expr {floor($y / $macro_grid_y)}] [expr {ceil($y / $macro_grid_y)}]] {
+      set x0 [expr {$grid_x * $macro_grid_x}]
+      set y0 [expr {$grid_y * $macro_grid_y}]
+      set distance [expr {abs($x0 - $x) + abs($y0 - $y)}]
+      if {[inside_core $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]] && ($best eq {} || $distance < [lindex $best 0])} {
+        set best [list $distance $x0 $y0]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error [format "%s finds no grid point inside the core near (%.3f %.3f)" [$inst getName] $x $y]
+  }
+  lassign $best distance x y
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+dict for {lane kinds} $lane_macros {
+  dict for {kind inst} $kinds {
+    put_macro $inst {*}[dict get [lindex $lane_slots $lane] $kind]
+  }
+}
+dict for {name inst} $rate_macros {
+  put_macro $inst {*}[dict get $rate_slots $name]
+}
+
+# Check the macros against the core and each other
+set placed [concat {*}[lmap kinds [dict values $lane_macros] { dict values $kinds }] [dict values $rate_macros]]
+foreach inst $placed {
+  set box [$inst getBBox]
+  lassign [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $dbu }] x0 y0 x1 y1
+  set name [string map {\\ {}} [$inst getName]]
+  if {![inside_core $x0 $y0 $x1 $y1]} {
+    error [format "%s at (%.3f %.3f) (%.3f %.3f) leaves the L-shaped core" $name $x0 $y0 $x1 $y1]
+  }
+  foreach other $placed {
+    if {$other eq $inst} continue
+    set obox [$other getBBox]
+    if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+      error "$name overlaps [$other getName]"
+    }
+  }
+  puts [format "%-34s %-4s (%.3f %.3f)" $name [$inst getOrient] $x0 $y0]
+}
+
+# Cut rows and place taps
+# Rows stop a halo short of each macro, and the end caps are taps as well.
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place pins in rows along an edge, on tracks and just inside the die
+proc place_pin_row {ports layer side from to} {
+  global block notch_y
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set width [ord::dbu_to_microns [$tech_layer getWidth]]
+  set depth [expr {7 * $width}]
+  set grid [$block findTrackGrid $tech_layer]
+  if {$side eq "west"} {
+    set track_start [ord::dbu_to_microns [lindex [$grid getGridY] 0]]
+    set size [list $depth $width]
+  } else {
+    set track_start [ord::dbu_to_microns [lindex [$grid getGridX] 0]]
+    set size [list $width $depth]
+  }
+  set pitch [ord::dbu_to_microns [$tech_layer getPitch]]
+  set count [llength $ports]
+  set step [expr {max(1, int(($to - $from) / ($count - 1) / $pitch)) * $pitch}]
+  set start [expr {$track_start + round((($from + $to) / 2 - $step * ($count - 1) / 2 - $track_start) / $pitch) * $pitch}]
+  set index 0
+  foreach port $ports {
+    set along [expr {$start + $index * $step}]
+    switch $side {
+      south { set location [list $along [expr {$depth / 2}]] }
+      west { set location [list [expr {$depth / 2}] $along] }
+      notch { set location [list $along [expr {$notch_y - $depth / 2}]] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+    incr index
+  }
+}
+proc bus {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Place coefficient pins on the notch's south-facing edge
+set coef_ports [concat coef_valid coef_head coef_ready [bus coef_data 128]]
+set middle [expr {($notch_x + $die_right) / 2}]
+place_pin_row $coef_ports $pin_layer_vertical notch [expr {$middle - $pin_span_coef / 2}] [expr {$middle + $pin_span_coef / 2}]
+
+# Place level and summary pins on the west edge at the elbow
+set result_ports [concat lvl_valid lvl_ready lvl_last [bus lvl_data 64] sum_valid sum_ready [bus sum_data 64]]
+place_pin_row $result_ports $pin_layer_horizontal west [expr {$notch_y - $pin_span_result / 2}] [expr {$notch_y + $pin_span_result / 2}]
+
+# Place clock, reset, register and scan pins mid-south
+set south_ports [concat clk rst_n reg_clk reg_rst_n reg_req reg_write reg_ack [bus reg_addr 12] [bus reg_wdata 32] [bus reg_rdata 32] \
+  scan_en [bus scan_in 16] [bus scan_out 16]]
+set middle [expr {$die_right / 2}]
+place_pin_row $south_ports $pin_layer_vertical south [expr {$middle - $pin_span_south / 2}] [expr {$middle + $pin_span_south / 2}]
+
+# Check every port has a pin
+foreach term [$block getBTerms] {
+  if {[$term getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$term getName] has no place on the edge"
+  }
+}
+
+save_stage $floorplan_dir 1_floorplan

@@ -1,0 +1,32 @@
+# Placement
+
+source flow/common.tcl
+read_stage $floorplan_dir/3_grid.odb
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
+
+# Buffer the ports
+buffer_ports
+
+# Place globally by timing
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+save_stage $place_dir 4_place
+
+# Report placed timing
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count $report_path_count -format full_clock -fields {slew capacitance fanout} -digits 1 > $place_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count $report_path_count -digits 1 > $place_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $place_dir/electrical.rpt
