@@ -28,7 +28,7 @@ module dqe_traceback (
 );
 
   // Block parameters
-  reg [7:0]   last_word;
+  reg [5:0]   last_group;
   reg         empty_block;
   reg [23:0]  block_cost;
   reg [15:0]  block_tag;
@@ -82,10 +82,10 @@ module dqe_traceback (
   always @(posedge clk) begin
     if (tb_start) begin
       case (tb_size)
-        2'd0: last_word <= 8'd3;
-        2'd1: last_word <= 8'd15;
-        2'd2: last_word <= 8'd63;
-        default: last_word <= 8'd255;
+        2'd0: last_group <= 6'd0;
+        2'd1: last_group <= 6'd3;
+        2'd2: last_group <= 6'd15;
+        default: last_group <= 6'd63;
       endcase
       empty_block <= tb_empty;
       block_cost <= tb_cost;
@@ -97,7 +97,7 @@ module dqe_traceback (
   // lvl_ready. Two slots feed the walk and two cover the reads still in flight.
   assign surv_ce = reading & (word_count + {2'b00, read_pending} < 3'd4);
   assign surv_addr = read_word;
-  assign last_read = surv_ce & (read_word == last_word);
+  assign last_read = surv_ce & (read_word == {last_group, 2'd3});
 
   always @(posedge clk) begin
     if (reset) begin
@@ -149,7 +149,7 @@ module dqe_traceback (
   // to 7 at a group's first word lies in the group's second word.
   assign current_word = slot[head];
   assign next_head = head + 2'd1;
-  assign final_word = walk_word == last_word;
+  assign final_word = walk_word == {last_group, 2'd3};
   assign words_ready = (word_count >= 3'd2) | ((word_count == 3'd1) & final_word);
   assign walk_fire = walking & (zero_fill | words_ready) & (~lvl_valid | lvl_ready);
 
