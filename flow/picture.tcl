@@ -9,11 +9,16 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells, macros, pins and the grid's top layers
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M1 M2 M5 M6 M7 M8 M9} {
-  gui::set_display_controls "Layers/$layer" visible false
+# Leave out the power grid
+# Display controls need the GUI, which does not draw off screen, so the wires
+# are removed from this session's copy instead.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+  }
 }
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible false
+
 save_image -resolution 0.1 $::env(PICTURE_PNG)

@@ -12,8 +12,10 @@ buffer_ports
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Repair slew, load and fanout
+# Case analysis holds scan_en, whose net reaches every scan flop, so its port is
+# buffered too.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 
 # Legalize
 detailed_placement
@@ -27,6 +29,7 @@ report_design_area
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count $report_path_count -format full_clock -fields {slew capacitance fanout} -digits 1 > $place_dir/setup_paths.rpt
-report_checks -path_delay min -group_path_count $report_path_count -digits 1 > $place_dir/hold_paths.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count $report_path_count -format full_clock -fields {slew capacitance fanout} -digits 1 > $place_dir/setup_paths.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end -digits 1 > $place_dir/setup_ends.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count $report_path_count -digits 1 > $place_dir/hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $place_dir/electrical.rpt

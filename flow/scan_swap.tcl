@@ -5,12 +5,14 @@ read_stage $floorplan_dir/1_floorplan.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set tie_master [$db findMaster $tie_low_cell]
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
 # Swap each flop for its scan twin
 # The masters differ in pins, so each flop is rebuilt under its own name with its
-# nets, and scan enable and scan input each get a tie cell until the chains are
-# stitched. Synchronizer flops stay plain and out of the chains.
+# nets. Scan enable and scan input both hang on scan_en, which is held low in
+# functional operation, until the chains are stitched. A tie cell for each pin
+# would add two instances a flop. Synchronizer flops stay plain and out of the
+# chains.
 set swapped 0
 set synchronizers 0
 set kept {}
@@ -39,12 +41,8 @@ foreach inst [$block getInsts] {
       [$flop findITerm $pin] connect $net
     }
   }
-  foreach pin {SE SI} {
-    set tie [odb::dbInst_create $block $tie_master ${name}_${pin}_tie]
-    set tie_net [odb::dbNet_create $block ${name}_${pin}_tie]
-    [$tie findITerm L] connect $tie_net
-    [$flop findITerm $pin] connect $tie_net
-  }
+  [$flop findITerm SE] connect $scan_enable
+  [$flop findITerm SI] connect $scan_enable
   incr swapped
 }
 puts "swapped $swapped flops to scan flops, kept $synchronizers synchronizer flops"

@@ -57,7 +57,7 @@ set scan_flop_map {
   DFFLQNx2 SDFLx2
   DFFLQNx3 SDFLx3
 }
-set tie_low_cell TIELOx1_ASAP7_75t_L
+set scan_enable_port scan_en
 set synchronizer_registers {meta stable}
 
 # Placement
