@@ -34,6 +34,7 @@ module dqe_regs #(
   input  wire [63:0]      table1_rdata
 );
 
+  localparam [3:0] LANE_COUNT = LANES[3:0];
   localparam [1:0] RATE_WAIT = 2'd0;
   localparam [1:0] RATE_DATA = 2'd1;
   localparam [1:0] RATE_WRITE = 2'd2;
@@ -95,7 +96,7 @@ module dqe_regs #(
   // few cycles later, so the access also waits three cycles after each accept.
   assign table_wait = active & is_rate;
   assign table_free = (settle == 2'd0) & ~pending & ~load_busy & ~load_ce;
-  assign rate_go = table_wait & (rate_step == RATE_WAIT) & table_free;
+  assign rate_go = table_wait & (rate_step == RATE_WAIT) & table_free & ~gate_force;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -113,7 +114,7 @@ module dqe_regs #(
 
   // Share the rate tables with the loader
   assign table_read = rate_go;
-  assign table_write = table_wait & (rate_step == RATE_WRITE) & ~load_ce;
+  assign table_write = table_wait & (rate_step == RATE_WRITE) & ~load_ce & ~gate_force;
   assign table0_ce = load_ce ? ~load_table : (table_read | table_write) & ~access_addr[9];
   assign table1_ce = load_ce ? load_table : (table_read | table_write) & access_addr[9];
   assign table_we = ~load_ce & table_write;
@@ -122,8 +123,6 @@ module dqe_regs #(
   assign table_rdata = access_addr[9] ? table1_rdata : table0_rdata;
 
   // Read the register file
-  localparam [3:0] LANE_COUNT = LANES;
-
   always @* begin
     case (access_addr)
       12'h000: read_value = {16'hD9E0, 4'h0, LANE_COUNT, 8'h01};
@@ -136,17 +135,19 @@ module dqe_regs #(
   end
 
   // Finish the access
-  // For a RATE write the read data flop keeps the other half of the word until
-  // it is written back.
+  // Nothing finishes while the ports close, so an access cut by a core reset
+  // was either acknowledged before it or is performed again after it. For a
+  // RATE write the read data flop keeps the other half of the word until it is
+  // written back.
   always @* begin
     finish = 1'b0;
     rdata_load = 1'b0;
     rdata_value = read_value;
-    if (active & ~is_rate) begin
+    if (active & ~is_rate & ~gate_force) begin
       finish = 1'b1;
       rdata_load = 1'b1;
     end
-    if (table_wait & (rate_step == RATE_DATA)) begin
+    if (table_wait & (rate_step == RATE_DATA) & ~gate_force) begin
       finish = ~access_write;
       rdata_load = 1'b1;
       rdata_value = (access_addr[0] ^ access_write) ? table_rdata[63:32] : table_rdata[31:0];
@@ -173,10 +174,10 @@ module dqe_regs #(
       end
       if (rate_go) begin
         rate_step <= RATE_DATA;
-      end else if (table_wait & (rate_step == RATE_DATA)) begin
+      end else if (table_wait & (rate_step == RATE_DATA) & ~gate_force) begin
         rate_step <= RATE_WRITE;
       end
-      if (active & ~is_rate & access_write & (access_addr == 12'h001)) begin
+      if (finish & ~is_rate & access_write & (access_addr == 12'h001)) begin
         hold <= access_wdata[0];
       end
       if (finish) begin
