@@ -10,4 +10,5 @@ rtl/dqe_reg_port.v
 rtl/dqe_regs.v
 rtl/dqe_dispatch.v
 rtl/dqe_rate_load.v
+rtl/dqe_out_merge.v
 tests/unit/units_tb.sv

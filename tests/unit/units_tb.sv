@@ -1016,10 +1016,240 @@ module units_tb;
     check("coef_ready never on two beats in a row", ready_errors, 0);
   endtask
 
+  // Output merge
+
+  localparam integer BLOCKS = 200;
+
+  logic                 merge_reset = 1'b1;
+  logic                 order_push_in = 1'b0;
+  logic [2:0]           order_lane_in = 3'd0;
+  logic [LANES-1:0]     source_lvl_valid = '0;
+  wire  [LANES-1:0]     source_lvl_ready;
+  logic [64*LANES-1:0]  source_lvl_data = '0;
+  logic [LANES-1:0]     source_lvl_last = '0;
+  logic [LANES-1:0]     source_sum_valid = '0;
+  wire  [LANES-1:0]     source_sum_ready;
+  logic [64*LANES-1:0]  source_sum_data = '0;
+  wire                  merged_lvl_valid;
+  logic                 merged_lvl_ready = 1'b0;
+  wire  [63:0]          merged_lvl_data;
+  wire                  merged_lvl_last;
+  wire                  merged_sum_valid;
+  logic                 merged_sum_ready = 1'b0;
+  wire  [63:0]          merged_sum_data;
+  wire                  merged_done;
+
+  dqe_out_merge #(.LANES(LANES)) u_out_merge (
+    .clk            (clk),
+    .reset          (merge_reset),
+    .gate_force     (merge_reset),
+    .scan_en        (1'b0),
+    .order_push     (order_push_in),
+    .order_lane     (order_lane_in),
+    .lane_lvl_valid (source_lvl_valid),
+    .lane_lvl_ready (source_lvl_ready),
+    .lane_lvl_data  (source_lvl_data),
+    .lane_lvl_last  (source_lvl_last),
+    .lane_sum_valid (source_sum_valid),
+    .lane_sum_ready (source_sum_ready),
+    .lane_sum_data  (source_sum_data),
+    .lvl_valid      (merged_lvl_valid),
+    .lvl_ready      (merged_lvl_ready),
+    .lvl_data       (merged_lvl_data),
+    .lvl_last       (merged_lvl_last),
+    .sum_valid      (merged_sum_valid),
+    .sum_ready      (merged_sum_ready),
+    .sum_data       (merged_sum_data),
+    .blk_done       (merged_done)
+  );
+
+  // Blocks of each lane in header order
+  integer block_lane [0:BLOCKS-1];
+  integer block_beats [0:BLOCKS-1];
+  integer lane_blocks [0:LANES-1][0:BLOCKS-1];
+  integer lane_head [0:LANES-1];
+  integer lane_tail [0:LANES-1];
+  integer lane_beat [0:LANES-1];
+  integer lane_phase [0:LANES-1];
+  integer pushed = 0;
+  integer merge_gaps = 0;
+  integer merge_stalls = 0;
+
+  function automatic [63:0] level_word(input integer block, input integer beat);
+    return {16'hA5A5, 16'(block), 16'(beat), 16'(block * 31 + beat)};
+  endfunction
+
+  // Lane sources with random gaps
+  // Phase 0 offers level beats, phase 1 the summary.
+  always @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane = lane + 1) begin
+      bit offering;
+      offering = source_lvl_valid[lane] | source_sum_valid[lane];
+      if (source_lvl_valid[lane] & source_lvl_ready[lane]) begin
+        source_lvl_valid[lane] <= 1'b0;
+        offering = 1'b0;
+        lane_beat[lane] = lane_beat[lane] + 1;
+        if (source_lvl_last[lane]) begin
+          lane_phase[lane] = 1;
+        end
+      end
+      if (source_sum_valid[lane] & source_sum_ready[lane]) begin
+        source_sum_valid[lane] <= 1'b0;
+        offering = 1'b0;
+        lane_head[lane] = lane_head[lane] + 1;
+        lane_beat[lane] = 0;
+        lane_phase[lane] = 0;
+      end
+      if (!merge_reset && !offering && lane_head[lane] < lane_tail[lane] && ($urandom % 100) >= merge_gaps) begin
+        if (lane_phase[lane] == 0) begin
+          source_lvl_valid[lane] <= 1'b1;
+          source_lvl_data[64*lane +: 64] <= level_word(lane_blocks[lane][lane_head[lane]], lane_beat[lane]);
+          source_lvl_last[lane] <= lane_beat[lane] == block_beats[lane_blocks[lane][lane_head[lane]]] - 1;
+        end else begin
+          source_sum_valid[lane] <= 1'b1;
+          source_sum_data[64*lane +: 64] <= {32'h5E5E_0000, 32'(lane_blocks[lane][lane_head[lane]])};
+        end
+      end
+    end
+  end
+
+  // Output sink with random stalls
+  integer out_block = 0;
+  integer out_beat = 0;
+  bit     out_summary_due = 1'b0;
+  integer merge_errors = 0;
+  integer summaries = 0;
+  integer done_pulses = 0;
+  integer beats_out = 0;
+  logic   held_lvl_valid = 1'b0;
+  logic [64:0] held_lvl = '0;
+
+  always @(posedge clk) begin
+    if (!merge_reset) begin
+      if (held_lvl_valid && (!merged_lvl_valid || {merged_lvl_last, merged_lvl_data} !== held_lvl)) begin
+        merge_errors = merge_errors + 1;
+      end
+      held_lvl_valid = merged_lvl_valid & ~merged_lvl_ready;
+      held_lvl = {merged_lvl_last, merged_lvl_data};
+      if (merged_lvl_valid & merged_lvl_ready) begin
+        if (out_summary_due || merged_lvl_data !== level_word(out_block, out_beat)
+            || merged_lvl_last !== (out_beat == block_beats[out_block] - 1)) begin
+          merge_errors = merge_errors + 1;
+        end
+        beats_out = beats_out + 1;
+        out_beat = out_beat + 1;
+        if (merged_lvl_last) begin
+          out_summary_due = 1'b1;
+        end
+      end
+      if (merged_sum_valid && !out_summary_due) begin
+        merge_errors = merge_errors + 1;
+      end
+      if (merged_sum_valid & merged_sum_ready) begin
+        if (!out_summary_due || merged_sum_data !== {32'h5E5E_0000, 32'(out_block)}) begin
+          merge_errors = merge_errors + 1;
+        end
+        summaries = summaries + 1;
+        out_summary_due = 1'b0;
+        out_block = out_block + 1;
+        out_beat = 0;
+      end
+      if (merged_done) begin
+        done_pulses = done_pulses + 1;
+      end
+    end
+    merged_lvl_ready <= ($urandom % 100) >= merge_stalls;
+    merged_sum_ready <= ($urandom % 100) >= merge_stalls;
+  end
+
+  function automatic integer sum_of_beats(input integer count);
+    integer total;
+    total = 0;
+    for (int block = 0; block < count; block = block + 1) begin
+      total = total + block_beats[block];
+    end
+    return total;
+  endfunction
+
+  // Push headers while each lane holds at most four blocks
+  task automatic merge_run(input integer first, input integer count, input integer gaps, input integer stalls,
+                           input integer max_beats);
+    integer lane;
+    integer waited;
+    merge_gaps = gaps;
+    merge_stalls = stalls;
+    for (int block = first; block < first + count; block = block + 1) begin
+      lane = $urandom % LANES;
+      waited = 0;
+      while (lane_tail[lane] - lane_head[lane] >= 4 && waited < 20 * TIMEOUT) begin
+        @(posedge clk);
+        waited = waited + 1;
+      end
+      #0.1;
+      block_lane[block] = lane;
+      block_beats[block] = 1 + $urandom % max_beats;
+      lane_blocks[lane][lane_tail[lane]] = block;
+      order_push_in = 1'b1;
+      order_lane_in = 3'(lane);
+      @(posedge clk);
+      #0.1;
+      order_push_in = 1'b0;
+      lane_tail[lane] = lane_tail[lane] + 1;
+      pushed = pushed + 1;
+    end
+    waited = 0;
+    while (summaries < first + count && waited < 20 * TIMEOUT) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+  endtask
+
+  task automatic test_out_merge;
+    integer cycles;
+    $display("Output merge: header order, summary after the last beat, stalls, full rate");
+    for (int lane = 0; lane < LANES; lane = lane + 1) begin
+      lane_head[lane] = 0;
+      lane_tail[lane] = 0;
+      lane_beat[lane] = 0;
+      lane_phase[lane] = 0;
+    end
+    repeat (3) @(posedge clk);
+    #0.1;
+    merge_reset = 1'b0;
+    merge_run(0, 120, 30, 30, 20);
+    check("merge blocks out with stalls", summaries, 120);
+    merge_run(120, 60, 0, 0, 64);
+    check("merge blocks out at full rate", summaries, 180);
+
+    repeat (3) @(posedge clk);
+    check("merge order and data", merge_errors, 0);
+    check("blk_done a summary", done_pulses, summaries);
+
+    // Send one long block with no gaps and no stalls
+    #0.1;
+    block_beats[180] = 256;
+    lane_blocks[2][lane_tail[2]] = 180;
+    order_push_in = 1'b1;
+    order_lane_in = 3'd2;
+    @(posedge clk);
+    #0.1;
+    order_push_in = 1'b0;
+    lane_tail[2] = lane_tail[2] + 1;
+    cycles = 0;
+    while (summaries < 181 && cycles < TIMEOUT) begin
+      @(posedge clk);
+      cycles = cycles + 1;
+    end
+    $display("  256 level beats and a summary in %0d cycles", cycles);
+    check("256 beats at a beat a cycle", cycles <= 256 + 12, 1'b1);
+    check("merge order and data after the long block", merge_errors, 0);
+    check("level beats out", beats_out, sum_of_beats(181));
+  endtask
+
   // Sequence
 
   initial begin
-    $display("Unit bench: SRAM models, register port and bank, rate loader, dispatch");
+    $display("Unit bench: SRAM models, register port and bank, rate loader, dispatch, output merge");
     test_sram_models();
 
     repeat (6) @(posedge reg_clk);
@@ -1037,6 +1267,7 @@ module units_tb;
     test_reg_reset_while_acknowledged();
     test_both_resets();
     test_dispatch();
+    test_out_merge();
 
     $display("%0d checks, %0d failed", checks, errors);
     if (errors == 0 && checks > 0) begin
