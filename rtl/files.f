@@ -10,5 +10,9 @@ rtl/dqe_rate_load.v
 rtl/dqe_out_merge.v
 rtl/dqe_last_search.v
 rtl/dqe_traceback.v
+rtl/dqe_lane_front.v
+rtl/dqe_lane_position.v
+rtl/dqe_lane_record.v
+rtl/dqe_lane_trellis.v
 rtl/dqe_lane.v
 rtl/bistort_dqe.v
