@@ -68,7 +68,7 @@ $(PLACE_DIR)/inputs.stamp: $(GRID_DB) FORCE
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.stamp
 	$(LAYOUT) flow/place.tcl > $(PLACE_DIR)/4_place.log 2>&1 || (tail -20 $(PLACE_DIR)/4_place.log; exit 1)
-	@grep -h -A3 "^Design area" $(PLACE_DIR)/4_place.log
+	@cat $(PLACE_DIR)/summary.txt
 
 # Picture
 picture: $(PLACE_DB)

@@ -140,8 +140,8 @@ Ports
 A transfer on a valid/ready port happens at a rising edge of ``clk`` where both are
 high. Once raised, ``lvl_valid`` and ``sum_valid`` stay high with their data unchanged
 until the transfer, except in a core reset. Every output is driven from a flop,
-except that ``coef_ready``, ``lvl_valid`` and ``sum_valid`` also pass one AND gate with
-a reset flop.
+except that ``coef_ready``, ``lvl_valid``, ``sum_valid`` and ``reg_ack`` also pass one AND
+gate with their domain's reset flop.
 
 Coefficient input
 -----------------

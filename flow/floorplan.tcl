@@ -57,9 +57,9 @@ set rate_macros {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set plain [string map {\\ {}} [$inst getName]]
-  if {[regexp {gen_lane\[(\d+)\]\.u_(coef_mem0|coef_mem1|surv_mem)\.u_macro$} $plain -> lane kind]} {
+  if {[regexp {^gen_lane\[(\d+)\]\.(?:\w+\.)*u_(coef_mem0|coef_mem1|surv_mem)\.u_macro$} $plain -> lane kind]} {
     dict set lane_macros $lane $kind $inst
-  } elseif {[regexp {^u_rate_mem([01])\.u_macro$} $plain -> index]} {
+  } elseif {[regexp {^(?:\w+\.)*u_rate_mem([01])\.u_macro$} $plain -> index]} {
     dict set rate_macros rate$index $inst
   } else {
     error "macro $plain has no place in the arrangement"

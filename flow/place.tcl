@@ -23,12 +23,19 @@ check_placement -verbose
 
 save_stage $place_dir 4_place
 
-# Report placed timing
+# Report placed area and timing
 estimate_parasitics -placement
-report_design_area
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
+set summary $place_dir/summary.txt
+set out [open $summary w]
+set block [ord::get_db_block]
+set macros [llength [lsearch -all -inline [lmap inst [$block getInsts] { [$inst getMaster] isBlock }] 1]]
+puts $out "instances [llength [$block getInsts]], macros $macros"
+close $out
+report_design_area >> $summary
+report_worst_slack -max -digits 1 >> $summary
+report_tns -max -digits 1 >> $summary
+report_worst_slack -min -digits 1 >> $summary
+report_tns -min -digits 1 >> $summary
 report_checks -path_delay max -sort_by_slack -group_path_count $report_path_count -format full_clock -fields {slew capacitance fanout} -digits 1 > $place_dir/setup_paths.rpt
 report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end -digits 1 > $place_dir/setup_ends.rpt
 report_checks -path_delay min -sort_by_slack -group_path_count $report_path_count -digits 1 > $place_dir/hold_paths.rpt
