@@ -1,0 +1,236 @@
+// Lane add-compare-select loop
+
+module dqe_lane_trellis (
+  input  wire           clk,
+  input  wire           reset,
+  input  wire           active,
+  input  wire           first,
+  input  wire           skip_here,
+  input  wire           save,
+  input  wire [19:0]    taps,
+  input  wire [607:0]   even_costs,
+  input  wire [575:0]   odd_costs,
+  input  wire [1:0]     even_clip,
+  input  wire [1:0]     odd_clip,
+  input  wire [47:0]    start_costs,
+  input  wire [1:0]     start_clamped,
+  input  wire [191:0]   skip_costs,
+  input  wire [7:0]     skip_valid,
+  input  wire [7:0]     skip_clamped,
+  output wire [191:0]   state_costs,
+  output wire [7:0]     state_valid,
+  output wire [17:0]    decisions,
+  output wire [7:0]     skip_taken
+);
+
+  // Sum the five neighbor levels of a shifted template
+  function [3:0] class_of;
+    input [257:0] shifted;
+    input [19:0]  offsets;
+    reg   [1:0]   right;
+    reg   [1:0]   right2;
+    reg   [1:0]   down;
+    reg   [1:0]   down2;
+    reg   [1:0]   diagonal;
+    begin
+      right = ({2{offsets[0]}} & shifted[1:0])
+            | ({2{offsets[1]}} & shifted[25:24]);
+      right2 = ({2{offsets[2]}} & shifted[3:2])
+             | ({2{offsets[3]}} & shifted[27:26]);
+      down = ({2{offsets[4]}} & shifted[7:6])
+           | ({2{offsets[5]}} & shifted[39:38])
+           | ({2{offsets[6]}} & shifted[103:102])
+           | ({2{offsets[7]}} & shifted[231:230]);
+      down2 = ({2{offsets[8]}} & shifted[15:14])
+            | ({2{offsets[9]}} & shifted[47:46])
+            | ({2{offsets[10]}} & shifted[111:110])
+            | ({2{offsets[11]}} & shifted[239:238]);
+      diagonal = ({2{offsets[12]}} & shifted[9:8])
+               | ({2{offsets[13]}} & shifted[33:32])
+               | ({2{offsets[14]}} & shifted[41:40])
+               | ({2{offsets[15]}} & shifted[105:104])
+               | ({2{offsets[16]}} & shifted[233:232])
+               | ({2{offsets[17]}} & shifted[65:64])
+               | ({2{offsets[18]}} & shifted[129:128])
+               | ({2{offsets[19]}} & shifted[257:256]);
+      class_of = {2'b00, right} + {2'b00, right2} + {2'b00, down} + {2'b00, down2} + {2'b00, diagonal};
+    end
+  endfunction
+
+  function beats;
+    input [23:0] difference;
+    begin
+      beats = difference[23];
+    end
+  endfunction
+
+  reg  [23:0]  cost [0:7];
+  reg          valid [0:7];
+  reg  [255:0] template [0:7];
+  reg  [225:0] saved [0:7];
+  reg  [18:0]  even_edge [0:7];
+  reg  [17:0]  odd_edge [0:7];
+
+  // Classes and next edge costs of the edges out of each state
+  wire [3:0]  base_class [0:7];
+  wire [1:0]  even_out_level [0:7];
+  wire [18:0] even_out_even [0:7];
+  wire [17:0] even_out_odd [0:7];
+  wire [18:0] odd_out_even [0:7];
+  wire [17:0] odd_out_odd [0:7];
+
+  genvar s;
+  generate
+    for (s = 0; s < 8; s = s + 1) begin : gen_out
+      localparam Q = (s >> 1) & 1;
+
+      wire [3:0] even_class;
+      wire [3:0] odd_class;
+
+      assign base_class[s] = class_of({template[s], 2'b00}, taps);
+      assign even_out_level[s] = even_edge[s][18] ? 2'd0 : even_clip;
+      assign even_class = base_class[s] + {2'b00, taps[0] ? even_out_level[s] : 2'd0};
+      assign odd_class = base_class[s] + {2'b00, taps[0] ? odd_clip : 2'd0};
+
+      assign even_out_even[s] = even_costs[19 * (Q * 16 + even_class) +: 19];
+      assign even_out_odd[s] = odd_costs[18 * (Q * 16 + even_class) +: 18];
+      assign odd_out_even[s] = even_costs[19 * (Q * 16 + odd_class) +: 19];
+      assign odd_out_odd[s] = odd_costs[18 * (Q * 16 + odd_class) +: 18];
+    end
+  endgenerate
+
+  // Select the survivor of each state
+  genvar t;
+  generate
+    for (t = 0; t < 8; t = t + 1) begin : gen_state
+      localparam P0 = t >> 1;
+      localparam P1 = (t >> 1) | 4;
+      localparam Q = t >> 2;
+      localparam [0:0] ODD = t & 1;
+      localparam [0:0] HAS_START = t < 2;
+
+      // Candidate costs
+      wire [17:0] edge0 = ODD ? odd_edge[P0] : even_edge[P0][17:0];
+      wire [17:0] edge1 = ODD ? odd_edge[P1] : even_edge[P1][17:0];
+      wire [23:0] pred0_cost = cost[P0] + {6'd0, edge0};
+      wire [23:0] pred1_cost = cost[P1] + {6'd0, edge1};
+      wire [23:0] start_cost = HAS_START ? start_costs[24 * (t & 1) +: 24] : 24'd0;
+      wire [23:0] skip_cost = skip_costs[24 * t +: 24];
+
+      wire pred0_ok = valid[P0] && !first;
+      wire pred1_ok = valid[P1] && !first;
+      wire start_ok = HAS_START;
+      wire skip_ok = skip_here && skip_valid[t];
+
+      // Wrapped compares
+      wire [23:0] pred1_pred0 = cost[P1] + {6'd0, edge1} - cost[P0] - {6'd0, edge0};
+      wire [23:0] start_pred0 = start_cost - cost[P0] - {6'd0, edge0};
+      wire [23:0] start_pred1 = start_cost - cost[P1] - {6'd0, edge1};
+      wire [23:0] skip_pred0 = skip_cost - cost[P0] - {6'd0, edge0};
+      wire [23:0] skip_pred1 = skip_cost - cost[P1] - {6'd0, edge1};
+      wire [23:0] skip_start = skip_cost - start_cost;
+
+      wire p1_beats_p0 = beats(pred1_pred0);
+      wire st_beats_p0 = beats(start_pred0);
+      wire st_beats_p1 = beats(start_pred1);
+      wire sk_beats_p0 = beats(skip_pred0);
+      wire sk_beats_p1 = beats(skip_pred1);
+      wire sk_beats_st = beats(skip_start);
+
+      // Decision, earliest of the best
+      wire win0 = pred0_ok
+                && !(pred1_ok && p1_beats_p0)
+                && !(start_ok && st_beats_p0)
+                && !(skip_ok && sk_beats_p0);
+      wire win1 = pred1_ok
+                && !(pred0_ok && !p1_beats_p0)
+                && !(start_ok && st_beats_p1)
+                && !(skip_ok && sk_beats_p1);
+      wire win_start = start_ok
+                     && !(pred0_ok && !st_beats_p0)
+                     && !(pred1_ok && !st_beats_p1)
+                     && !(skip_ok && sk_beats_st);
+      wire win_skip = skip_ok
+                    && !(pred0_ok && !sk_beats_p0)
+                    && !(pred1_ok && !sk_beats_p1)
+                    && !(start_ok && !sk_beats_st);
+
+      // Levels coded on the edges into this state
+      wire [1:0] level0 = ODD ? odd_clip : even_out_level[P0];
+      wire [1:0] level1 = ODD ? odd_clip : even_out_level[P1];
+      wire [1:0] start_level = ODD ? odd_clip : even_clip;
+
+      // Next edge costs of each candidate path
+      wire [18:0] next0_even = ODD ? odd_out_even[P0] : even_out_even[P0];
+      wire [17:0] next0_odd = ODD ? odd_out_odd[P0] : even_out_odd[P0];
+      wire [18:0] next1_even = ODD ? odd_out_even[P1] : even_out_even[P1];
+      wire [17:0] next1_odd = ODD ? odd_out_odd[P1] : even_out_odd[P1];
+
+      wire [3:0]  start_class = {2'b00, taps[0] ? start_level : 2'd0};
+      wire [18:0] start_even = even_costs[19 * start_class +: 19];
+      wire [17:0] start_odd = odd_costs[18 * start_class +: 18];
+
+      wire [3:0]  skip_class = class_of({saved[t], 32'd0}, taps);
+      wire [18:0] skip_even = even_costs[19 * (Q * 16 + skip_class) +: 19];
+      wire [17:0] skip_odd = odd_costs[18 * (Q * 16 + skip_class) +: 18];
+
+      // Select cost, template and next edge costs
+      wire [23:0] next_cost = ({24{win0}} & pred0_cost)
+                            | ({24{win1}} & pred1_cost)
+                            | ({24{win_start}} & start_cost)
+                            | ({24{win_skip}} & skip_cost);
+      wire [255:0] next_template = ({256{win0}} & {template[P0][253:0], level0})
+                                 | ({256{win1}} & {template[P1][253:0], level1})
+                                 | ({256{win_start}} & {254'd0, start_level})
+                                 | ({256{win_skip}} & {saved[t][223:0], 32'd0});
+      wire [18:0] next_even = ({19{win0}} & next0_even)
+                            | ({19{win1}} & next1_even)
+                            | ({19{win_start}} & start_even)
+                            | ({19{win_skip}} & skip_even);
+      wire [17:0] next_odd = ({18{win0}} & next0_odd)
+                           | ({18{win1}} & next1_odd)
+                           | ({18{win_start}} & start_odd)
+                           | ({18{win_skip}} & skip_odd);
+
+      always @(posedge clk) begin
+        if (reset) begin
+          valid[t] <= 1'b0;
+        end else if (active) begin
+          valid[t] <= pred0_ok || pred1_ok || start_ok || skip_ok;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (active) begin
+          cost[t] <= next_cost;
+          template[t] <= next_template;
+          even_edge[t] <= next_even;
+          odd_edge[t] <= next_odd;
+        end
+        if (save) begin
+          saved[t] <= template[t][225:0];
+        end
+      end
+
+      // Clamped candidates never win
+      always @(posedge clk) begin
+        if (active) begin
+          assert (!(win_start && start_clamped[t & 1] && HAS_START));
+          assert (!(win_skip && skip_clamped[t]));
+        end
+      end
+
+      // Record bits
+      assign decisions[2 * t] = win1;
+      assign decisions[2 * t + 1] = !ODD && ((win0 && even_edge[P0][18]) || (win1 && even_edge[P1][18]));
+      assign skip_taken[t] = win_skip;
+      assign state_costs[24 * t +: 24] = cost[t];
+      assign state_valid[t] = valid[t];
+
+      if (HAS_START) begin : gen_start_bit
+        assign decisions[16 + t] = win_start;
+      end
+    end
+  endgenerate
+
+endmodule

@@ -1,0 +1,300 @@
+// Last-position and zero-group search
+
+module dqe_last_search (
+  input  wire               clk,
+  input  wire               reset,
+  input  wire signed [11:0] loop_pos,
+  input  wire [9:0]         last_pos,
+  input  wire [1:0]         size,
+  input  wire [11:0]        lambda,
+  input  wire [1919:0]      rates,
+  input  wire [17:0]        zero_run,
+  input  wire [17:0]        start_even,
+  input  wire [17:0]        start_odd,
+  input  wire [191:0]       state_costs,
+  input  wire [7:0]         state_valid,
+  output reg  [47:0]        start_costs,
+  output reg  [1:0]         start_clamped,
+  output reg  [191:0]       skip_costs,
+  output reg  [7:0]         skip_valid,
+  output reg  [7:0]         skip_clamped,
+  output reg  [2:0]         final_state,
+  output reg                empty,
+  output reg  [23:0]        final_cost
+);
+
+  localparam [23:0] CLAMP_K = 24'h2F0000;
+
+  function [31:0] widen;
+    input [23:0] difference;
+    begin
+      widen = {{8{difference[23]}}, difference};
+    end
+  endfunction
+
+  // Excess of a candidate over the clamp limit, with two guard bits
+  function [33:0] excess;
+    input [31:0] candidate;
+    input [31:0] reference;
+    begin
+      excess = {2'b00, candidate} - {2'b00, reference} - {10'd0, CLAMP_K};
+    end
+  endfunction
+
+  function over;
+    input [33:0] value;
+    begin
+      over = !value[33] && value != 34'd0;
+    end
+  endfunction
+
+  function fits;
+    input [33:0] value;
+    begin
+      fits = value[33:31] == 3'b000 || value[33:31] == 3'b111;
+    end
+  endfunction
+
+  wire signed [11:0] last = {2'b00, last_pos};
+  wire signed [11:0] pos_rate = loop_pos - 12'sd4;
+  wire        in_block = !loop_pos[11] && loop_pos <= last;
+  wire [23:0] state0 = state_costs[23:0];
+
+  integer t;
+  integer u;
+
+  // Track S(m, 0) unwrapped
+  reg  [23:0] state0_prev;
+  reg  [31:0] tracker;
+
+  always @(posedge clk) begin
+    state0_prev <= state0;
+    if (loop_pos == last - 12'sd1) begin
+      tracker <= {8'd0, state0};
+    end else if (loop_pos < last - 12'sd1 && loop_pos >= -12'sd1) begin
+      tracker <= tracker + widen(state0 - state0_prev);
+    end
+  end
+
+  // Accumulate the zero-run sums
+  reg  [31:0] zero_acc;
+  reg  [31:0] zero_group;
+
+  always @(posedge clk) begin
+    if (loop_pos == last + 12'sd3) begin
+      zero_acc <= 32'd0;
+    end else if (loop_pos >= 12'sd2 && loop_pos <= last + 12'sd2) begin
+      zero_acc <= zero_acc + {14'd0, zero_run};
+    end
+    if (loop_pos[3:0] == 4'd1) begin
+      zero_group <= {14'd0, zero_run};
+    end else begin
+      zero_group <= zero_group + {14'd0, zero_run};
+    end
+  end
+
+  // Decode the last-position prefixes
+  reg  [4:0] coord_x;
+  reg  [4:0] coord_y;
+  reg  [3:0] prefix_x;
+  reg  [3:0] prefix_y;
+  reg  [2:0] suffix_sum;
+  reg  [1:0] suffix_x;
+  reg  [1:0] suffix_y;
+  reg  [3:0] next_prefix_x;
+  reg  [3:0] next_prefix_y;
+
+  always @(*) begin
+    case (size)
+      2'd0: begin
+        coord_x = {3'd0, pos_rate[1:0]};
+        coord_y = {3'd0, pos_rate[3:2]};
+      end
+      2'd1: begin
+        coord_x = {2'd0, pos_rate[4], pos_rate[1:0]};
+        coord_y = {2'd0, pos_rate[5], pos_rate[3:2]};
+      end
+      2'd2: begin
+        coord_x = {1'd0, pos_rate[5:4], pos_rate[1:0]};
+        coord_y = {1'd0, pos_rate[7:6], pos_rate[3:2]};
+      end
+      default: begin
+        coord_x = {pos_rate[6:4], pos_rate[1:0]};
+        coord_y = {pos_rate[9:7], pos_rate[3:2]};
+      end
+    endcase
+    if (coord_x[4]) begin
+      next_prefix_x = 4'd8 + coord_x[3];
+      suffix_x = 2'd3;
+    end else if (coord_x[3]) begin
+      next_prefix_x = 4'd6 + coord_x[2];
+      suffix_x = 2'd2;
+    end else if (coord_x[2]) begin
+      next_prefix_x = 4'd4 + coord_x[1];
+      suffix_x = 2'd1;
+    end else begin
+      next_prefix_x = {2'd0, coord_x[1:0]};
+      suffix_x = 2'd0;
+    end
+    if (coord_y[4]) begin
+      next_prefix_y = 4'd8 + coord_y[3];
+      suffix_y = 2'd3;
+    end else if (coord_y[3]) begin
+      next_prefix_y = 4'd6 + coord_y[2];
+      suffix_y = 2'd2;
+    end else if (coord_y[2]) begin
+      next_prefix_y = 4'd4 + coord_y[1];
+      suffix_y = 2'd1;
+    end else begin
+      next_prefix_y = {2'd0, coord_y[1:0]};
+      suffix_y = 2'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    prefix_x <= next_prefix_x;
+    prefix_y <= next_prefix_y;
+    suffix_sum <= {1'b0, suffix_x} + {1'b0, suffix_y};
+  end
+
+  // Price the last position
+  reg  [17:0] last_rate;
+  wire [14:0] suffix_rate = suffix_sum * lambda;
+
+  always @(posedge clk) begin
+    last_rate <= {2'd0, rates[16 * (100 + prefix_x) +: 16]}
+               + {2'd0, rates[16 * (110 + prefix_y) +: 16]}
+               + {6'd0, suffix_rate[14:3]};
+  end
+
+  // Form the start candidates
+  reg  [31:0] start_raw [0:1];
+
+  always @(posedge clk) begin
+    start_raw[0] <= zero_acc + {14'd0, last_rate} + {14'd0, start_even};
+    start_raw[1] <= zero_acc + {14'd0, last_rate} + {14'd0, start_odd};
+  end
+
+  // Clamp the start candidates to S(n+3, 0) + K
+  wire        clamp_on = loop_pos <= last - 12'sd2;
+  wire [33:0] start_excess0 = excess(start_raw[0], tracker);
+  wire [33:0] start_excess1 = excess(start_raw[1], tracker);
+  wire [23:0] limit = state0_prev + CLAMP_K;
+  wire        start_over0 = clamp_on && over(start_excess0);
+  wire        start_over1 = clamp_on && over(start_excess1);
+
+  always @(posedge clk) begin
+    start_costs[23:0] <= start_over0 ? limit : start_raw[0][23:0];
+    start_costs[47:24] <= start_over1 ? limit : start_raw[1][23:0];
+    start_clamped <= {start_over1, start_over0};
+  end
+
+  always @(posedge clk) begin
+    if (clamp_on && in_block) begin
+      assert (fits(start_excess0) && fits(start_excess1));
+    end
+  end
+
+  // Save the state costs on entry to a group
+  reg  [23:0] entry_cost [0:7];
+  reg  [7:0]  entry_valid;
+  reg  [31:0] skip_base [0:7];
+  reg  [31:0] skip_raw [0:7];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= 8'd0;
+    end else if (in_block && loop_pos[3:0] == 4'd15) begin
+      entry_valid <= loop_pos == last ? 8'd0 : state_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    for (t = 0; t < 8; t = t + 1) begin
+      if (in_block && loop_pos[3:0] == 4'd15) begin
+        entry_cost[t] <= state_costs[24 * t +: 24];
+      end
+      if (loop_pos[3:0] == 4'd14) begin
+        skip_base[t] <= tracker + widen(entry_cost[t] - entry_cost[0]) + {16'd0, rates[16 * 97 +: 16]};
+      end
+      if (loop_pos[3:0] == 4'd2) begin
+        skip_raw[t] <= skip_base[t] + zero_group + {14'd0, zero_run};
+      end
+    end
+  end
+
+  // Clamp the skip candidates
+  reg  [33:0] skip_excess;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      skip_valid <= 8'd0;
+    end else if (loop_pos[3:0] == 4'd1) begin
+      skip_valid <= entry_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (loop_pos[3:0] == 4'd1) begin
+      for (t = 0; t < 8; t = t + 1) begin
+        skip_excess = excess(skip_raw[t], tracker);
+        skip_costs[24 * t +: 24] <= over(skip_excess) ? limit : skip_raw[t][23:0];
+        skip_clamped[t] <= over(skip_excess);
+        if (entry_valid[t] && in_block) begin
+          assert (fits(skip_excess));
+        end
+      end
+    end
+  end
+
+  // Choose the final state and the empty block
+  reg  [7:0]  beaten [0:7];
+  reg  [31:0] empty_cost;
+  reg  [7:0]  unbeaten;
+  reg  [2:0]  best_state;
+  reg  [23:0] best_cost;
+  reg  [31:0] best_true;
+  reg  [2:0]  pick;
+  reg  [23:0] compare;
+
+  always @(posedge clk) begin
+    if (loop_pos == -12'sd1) begin
+      for (t = 0; t < 8; t = t + 1) begin
+        for (u = 0; u < 8; u = u + 1) begin
+          compare = state_costs[24 * u +: 24] - state_costs[24 * t +: 24];
+          beaten[t][u] <= u != t && state_valid[u] && compare[23];
+        end
+      end
+      empty_cost <= zero_acc + {16'd0, rates[16 * 98 +: 16]};
+    end
+  end
+
+  always @(*) begin
+    for (t = 0; t < 8; t = t + 1) begin
+      unbeaten[t] = state_valid[t] && beaten[t] == 8'd0;
+    end
+    pick = 3'd0;
+    for (t = 7; t >= 0; t = t - 1) begin
+      if (unbeaten[t]) begin
+        pick = t;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (loop_pos == -12'sd2) begin
+      best_state <= pick;
+      best_cost <= state_costs[24 * pick +: 24];
+      assert (unbeaten != 8'd0);
+    end
+    if (loop_pos == -12'sd3) begin
+      best_true <= tracker + widen(best_cost - state0);
+    end
+    if (loop_pos == -12'sd4) begin
+      empty <= empty_cost < best_true;
+      final_cost <= empty_cost < best_true ? empty_cost[23:0] : best_cost;
+      final_state <= best_state;
+    end
+  end
+
+endmodule
