@@ -61,7 +61,7 @@ module dqe_lane #(
   wire signed [11:0] loop_pos;
   wire        pass_go = !busy && accepted[run_buf] && filled[run_buf] && rates_ready
                      && !result_pending && !tb_owns;
-  wire        pass_end = busy && loop_pos == -12'sd5;
+  wire        pass_end = busy && loop_pos == -12'sd11;
   wire        tb_go = result_pending && !tb_busy && !tb_start;
 
   // Offer a buffer and ask for rates
@@ -142,7 +142,6 @@ module dqe_lane #(
 
   // Clock gates
   wire pass_clk;
-  wire rate_clk;
 
   dqe_clock_gate u_pass_gate (
     .clk         (clk),
@@ -151,24 +150,26 @@ module dqe_lane #(
     .gclk        (pass_clk)
   );
 
-  dqe_clock_gate u_rate_gate (
-    .clk         (clk),
-    .enable      (rate_we || gate_force),
-    .test_enable (scan_en),
-    .gclk        (rate_clk)
-  );
+  // Rate flops, one gate a word, clocked on its load
+  reg  [1919:0] rates;
 
-  // Rate flops
-  reg [1919:0] rates;
-  integer w;
+  genvar w;
+  generate
+    for (w = 0; w < 30; w = w + 1) begin : gen_rate
+      wire rate_clk;
 
-  always @(posedge rate_clk) begin
-    for (w = 0; w < 30; w = w + 1) begin
-      if (rate_we && rate_word == w[4:0]) begin
+      dqe_clock_gate u_rate_gate (
+        .clk         (clk),
+        .enable      ((rate_we && rate_word == w) || gate_force),
+        .test_enable (scan_en),
+        .gclk        (rate_clk)
+      );
+
+      always @(posedge rate_clk) begin
         rates[64 * w +: 64] <= rate_value;
       end
     end
-  end
+  endgenerate
 
   // Positions
   wire        read_enable;
@@ -275,8 +276,10 @@ module dqe_lane #(
   wire [7:0]   skip_taken;
 
   dqe_lane_trellis u_trellis (
-    .clk           (pass_clk),
+    .clk           (clk),
     .reset         (reset),
+    .gate_force    (gate_force),
+    .scan_en       (scan_en),
     .active        (loop_active),
     .first         (loop_first),
     .skip_here     (loop_skip),

@@ -3,6 +3,8 @@
 module dqe_lane_trellis (
   input  wire           clk,
   input  wire           reset,
+  input  wire           gate_force,
+  input  wire           scan_en,
   input  wire           active,
   input  wire           first,
   input  wire           skip_here,
@@ -63,6 +65,24 @@ module dqe_lane_trellis (
       beats = difference[23];
     end
   endfunction
+
+  // Clock the loop only at positions of the block, and the saved templates at group entry
+  wire loop_clk;
+  wire save_clk;
+
+  dqe_clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (active || gate_force),
+    .test_enable (scan_en),
+    .gclk        (loop_clk)
+  );
+
+  dqe_clock_gate u_save_gate (
+    .clk         (clk),
+    .enable      (save || gate_force),
+    .test_enable (scan_en),
+    .gclk        (save_clk)
+  );
 
   reg  [23:0]  cost [0:7];
   reg          valid [0:7];
@@ -192,29 +212,28 @@ module dqe_lane_trellis (
                            | ({18{win_start}} & start_odd)
                            | ({18{win_skip}} & skip_odd);
 
-      always @(posedge clk) begin
+      always @(posedge loop_clk) begin
         if (reset) begin
           valid[t] <= 1'b0;
-        end else if (active) begin
+        end else begin
           valid[t] <= pred0_ok || pred1_ok || start_ok || skip_ok;
         end
       end
 
-      always @(posedge clk) begin
-        if (active) begin
-          cost[t] <= next_cost;
-          template[t] <= next_template;
-          even_edge[t] <= next_even;
-          odd_edge[t] <= next_odd;
-        end
-        if (save) begin
-          saved[t] <= template[t][225:0];
-        end
+      always @(posedge loop_clk) begin
+        cost[t] <= next_cost;
+        template[t] <= next_template;
+        even_edge[t] <= next_even;
+        odd_edge[t] <= next_odd;
+      end
+
+      always @(posedge save_clk) begin
+        saved[t] <= template[t][225:0];
       end
 
       // Clamped candidates never win
-      always @(posedge clk) begin
-        if (active) begin
+      always @(posedge loop_clk) begin
+        if (!reset) begin
           assert (!(win_start && start_clamped[t & 1] && HAS_START));
           assert (!(win_skip && skip_clamped[t]));
         end

@@ -61,18 +61,18 @@ module dqe_last_search (
   wire [23:0] state0 = state_costs[23:0];
 
   integer t;
-  integer u;
 
   // Track S(m, 0) unwrapped
   reg  [23:0] state0_prev;
   reg  [31:0] tracker;
+  wire [31:0] tracker_next = tracker + widen(state0 - state0_prev);
 
   always @(posedge clk) begin
     state0_prev <= state0;
     if (loop_pos == last - 12'sd1) begin
       tracker <= {8'd0, state0};
     end else if (loop_pos < last - 12'sd1 && loop_pos >= -12'sd1) begin
-      tracker <= tracker + widen(state0 - state0_prev);
+      tracker <= tracker_next;
     end
   end
 
@@ -198,8 +198,10 @@ module dqe_last_search (
   // Save the state costs on entry to a group
   reg  [23:0] entry_cost [0:7];
   reg  [7:0]  entry_valid;
-  reg  [31:0] skip_base [0:7];
-  reg  [31:0] skip_raw [0:7];
+  reg  [31:0] entry_track;
+  reg  [31:0] group_sum;
+  reg  [33:0] group_excess;
+
 
   always @(posedge clk) begin
     if (reset) begin
@@ -214,16 +216,23 @@ module dqe_last_search (
       if (in_block && loop_pos[3:0] == 4'd15) begin
         entry_cost[t] <= state_costs[24 * t +: 24];
       end
-      if (loop_pos[3:0] == 4'd14) begin
-        skip_base[t] <= tracker + widen(entry_cost[t] - entry_cost[0]) + {16'd0, rates[16 * 97 +: 16]};
-      end
-      if (loop_pos[3:0] == 4'd2) begin
-        skip_raw[t] <= skip_base[t] + zero_group + {14'd0, zero_run};
-      end
+    end
+    if (loop_pos[3:0] == 4'd14) begin
+      entry_track <= tracker;
     end
   end
 
-  // Clamp the skip candidates
+  // Sum the group's zero run and flag, and its excess for state 0
+  always @(posedge clk) begin
+    if (loop_pos[3:0] == 4'd2) begin
+      group_sum <= zero_group + {14'd0, zero_run} + {16'd0, rates[16 * 97 +: 16]};
+      group_excess <= {2'b00, entry_track} + {2'b00, zero_group} + {16'd0, zero_run}
+                    + {18'd0, rates[16 * 97 +: 16]} - {2'b00, tracker_next} - {10'd0, CLAMP_K};
+    end
+  end
+
+  // Clamp the skip candidates, each offset from state 0 by its entry cost
+  reg  [23:0] entry_offset;
   reg  [33:0] skip_excess;
 
   always @(posedge clk) begin
@@ -237,8 +246,9 @@ module dqe_last_search (
   always @(posedge clk) begin
     if (loop_pos[3:0] == 4'd1) begin
       for (t = 0; t < 8; t = t + 1) begin
-        skip_excess = excess(skip_raw[t], tracker);
-        skip_costs[24 * t +: 24] <= over(skip_excess) ? limit : skip_raw[t][23:0];
+        entry_offset = entry_cost[t] - entry_cost[0];
+        skip_excess = group_excess + {{10{entry_offset[23]}}, entry_offset};
+        skip_costs[24 * t +: 24] <= over(skip_excess) ? limit : entry_cost[t] + group_sum[23:0];
         skip_clamped[t] <= over(skip_excess);
         if (entry_valid[t] && in_block) begin
           assert (fits(skip_excess));
@@ -247,50 +257,29 @@ module dqe_last_search (
     end
   end
 
-  // Choose the final state and the empty block
-  reg  [7:0]  beaten [0:7];
+  // Choose the final state, one state a cycle, and the empty block
   reg  [31:0] empty_cost;
-  reg  [7:0]  unbeaten;
   reg  [2:0]  best_state;
   reg  [23:0] best_cost;
   reg  [31:0] best_true;
-  reg  [2:0]  pick;
-  reg  [23:0] compare;
+
+  wire [2:0]  scan_state = 3'd0 - loop_pos[2:0] - 3'd1;
+  wire [23:0] scan_cost = state_costs[24 * scan_state +: 24];
+  wire [23:0] scan_difference = scan_cost - best_cost;
 
   always @(posedge clk) begin
     if (loop_pos == -12'sd1) begin
-      for (t = 0; t < 8; t = t + 1) begin
-        for (u = 0; u < 8; u = u + 1) begin
-          compare = state_costs[24 * u +: 24] - state_costs[24 * t +: 24];
-          beaten[t][u] <= u != t && state_valid[u] && compare[23];
-        end
-      end
+      best_state <= 3'd0;
+      best_cost <= state0;
       empty_cost <= zero_acc + {16'd0, rates[16 * 98 +: 16]};
+    end else if (loop_pos <= -12'sd2 && loop_pos >= -12'sd8 && scan_difference[23]) begin
+      best_state <= scan_state;
+      best_cost <= scan_cost;
     end
-  end
-
-  always @(*) begin
-    for (t = 0; t < 8; t = t + 1) begin
-      unbeaten[t] = state_valid[t] && beaten[t] == 8'd0;
-    end
-    pick = 3'd0;
-    for (t = 7; t >= 0; t = t - 1) begin
-      if (unbeaten[t]) begin
-        pick = t;
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (loop_pos == -12'sd2) begin
-      best_state <= pick;
-      best_cost <= state_costs[24 * pick +: 24];
-      assert (unbeaten != 8'd0);
-    end
-    if (loop_pos == -12'sd3) begin
+    if (loop_pos == -12'sd9) begin
       best_true <= tracker + widen(best_cost - state0);
     end
-    if (loop_pos == -12'sd4) begin
+    if (loop_pos == -12'sd10) begin
       empty <= empty_cost < best_true;
       final_cost <= empty_cost < best_true ? empty_cost[23:0] : best_cost;
       final_state <= best_state;
