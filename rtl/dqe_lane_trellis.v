@@ -59,6 +59,32 @@ module dqe_lane_trellis (
     end
   endfunction
 
+  // Keep rows 0 and 1 of each saved group and the slot of position 16g+128.
+  // No position below the skipped group reads rows 2 and 3 of a later group:
+  // near taps reach 17 positions and far taps land in rows 0 and 1 only.
+  function [113:0] pack_rows;
+    input [225:0] slots;
+    integer group;
+    begin
+      for (group = 0; group < 7; group = group + 1) begin
+        pack_rows[16 * group +: 16] = slots[32 * group +: 16];
+      end
+      pack_rows[113:112] = slots[225:224];
+    end
+  endfunction
+
+  function [225:0] unpack_rows;
+    input [113:0] rows;
+    integer group;
+    begin
+      unpack_rows = 226'd0;
+      for (group = 0; group < 7; group = group + 1) begin
+        unpack_rows[32 * group +: 16] = rows[16 * group +: 16];
+      end
+      unpack_rows[225:224] = rows[113:112];
+    end
+  endfunction
+
   function beats;
     input [23:0] difference;
     begin
@@ -87,7 +113,7 @@ module dqe_lane_trellis (
   reg  [23:0]  cost [0:7];
   reg          valid [0:7];
   reg  [255:0] template [0:7];
-  reg  [225:0] saved [0:7];
+  reg  [113:0] saved [0:7];
   reg  [18:0]  even_edge [0:7];
   reg  [17:0]  odd_edge [0:7];
 
@@ -190,7 +216,7 @@ module dqe_lane_trellis (
       wire [18:0] start_even = even_costs[19 * start_class +: 19];
       wire [17:0] start_odd = odd_costs[18 * start_class +: 18];
 
-      wire [3:0]  skip_class = class_of({saved[t], 32'd0}, taps);
+      wire [3:0]  skip_class = class_of({unpack_rows(saved[t]), 32'd0}, taps);
       wire [18:0] skip_even = even_costs[19 * (Q * 16 + skip_class) +: 19];
       wire [17:0] skip_odd = odd_costs[18 * (Q * 16 + skip_class) +: 18];
 
@@ -202,7 +228,7 @@ module dqe_lane_trellis (
       wire [255:0] next_template = ({256{win0}} & {template[P0][253:0], level0})
                                  | ({256{win1}} & {template[P1][253:0], level1})
                                  | ({256{win_start}} & {254'd0, start_level})
-                                 | ({256{win_skip}} & {saved[t][223:0], 32'd0});
+                                 | ({256{win_skip}} & {unpack_rows(saved[t]), 32'd0});
       wire [18:0] next_even = ({19{win0}} & next0_even)
                             | ({19{win1}} & next1_even)
                             | ({19{win_start}} & start_even)
@@ -228,7 +254,7 @@ module dqe_lane_trellis (
       end
 
       always @(posedge save_clk) begin
-        saved[t] <= template[t][225:0];
+        saved[t] <= pack_rows(template[t][225:0]);
       end
 
       // Clamped candidates never win
