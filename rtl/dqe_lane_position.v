@@ -60,7 +60,7 @@ module dqe_lane_position (
     endcase
   end
 
-  // Locate the neighbors of the position after the loop's
+  // Locate the neighbors of the next loop position
   reg tap_right_last;
   reg tap_down_last;
 
