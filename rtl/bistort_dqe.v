@@ -1,7 +1,7 @@
 // Bistort-DQE top level
 
 module bistort_dqe #(
-  parameter LANES = 4
+  parameter LANES = 2
 ) (
   input  wire         clk,
   input  wire         rst_n,
