@@ -35,8 +35,10 @@ module bistort_dqe #(
 
   // Resets
   wire                 port_close;
+  wire                 gate_force;
   wire                 reset;
   wire                 reg_port_close;
+  wire                 reg_gate_force;
   wire                 reg_reset;
 
   // Dispatch to lanes
@@ -104,6 +106,7 @@ module bistort_dqe #(
     .clk         (clk),
     .rst_n       (rst_n),
     .port_close  (port_close),
+    .gate_force  (gate_force),
     .logic_reset (reset)
   );
 
@@ -111,6 +114,7 @@ module bistort_dqe #(
     .clk         (reg_clk),
     .rst_n       (reg_rst_n),
     .port_close  (reg_port_close),
+    .gate_force  (reg_gate_force),
     .logic_reset (reg_reset)
   );
 
@@ -123,7 +127,7 @@ module bistort_dqe #(
   dqe_dispatch #(.LANES(LANES)) u_dispatch (
     .clk          (clk),
     .reset        (reset),
-    .gate_force   (port_close),
+    .gate_force   (gate_force),
     .scan_en      (scan_en),
     .coef_valid   (coef_valid),
     .coef_ready   (ready_flop),
@@ -149,7 +153,7 @@ module bistort_dqe #(
       dqe_lane u_lane (
         .clk          (clk),
         .reset        (reset),
-        .gate_force   (port_close),
+        .gate_force   (gate_force),
         .scan_en      (scan_en),
         .blk_start    (blk_start[lane]),
         .blk_header   (blk_header),
@@ -180,7 +184,7 @@ module bistort_dqe #(
   dqe_rate_load #(.LANES(LANES)) u_rate_load (
     .clk          (clk),
     .reset        (reset),
-    .gate_force   (port_close),
+    .gate_force   (gate_force),
     .scan_en      (scan_en),
     .rate_req     (rate_req),
     .rate_class   (rate_class),
@@ -218,7 +222,7 @@ module bistort_dqe #(
   dqe_out_merge #(.LANES(LANES)) u_out_merge (
     .clk            (clk),
     .reset          (reset),
-    .gate_force     (port_close),
+    .gate_force     (gate_force),
     .scan_en        (scan_en),
     .order_push     (order_push),
     .order_lane     (order_lane),
@@ -242,7 +246,7 @@ module bistort_dqe #(
   dqe_reg_port u_reg_port (
     .reg_clk     (reg_clk),
     .reset       (reg_reset),
-    .gate_force  (reg_port_close),
+    .gate_force  (reg_gate_force),
     .scan_en     (scan_en),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
@@ -261,7 +265,7 @@ module bistort_dqe #(
   dqe_regs #(.LANES(LANES)) u_regs (
     .clk          (clk),
     .reset        (reset),
-    .gate_force   (port_close),
+    .gate_force   (gate_force),
     .scan_en      (scan_en),
     .cross_req    (cross_req),
     .cross_write  (cross_write),

@@ -112,6 +112,8 @@ module units_tb;
   wire  [31:0]          reg_rdata;
 
   wire                  port_close;
+  wire                  gate_force;
+  wire                  reg_gate_force;
   wire                  logic_reset;
   wire                  reg_close;
   wire                  reg_reset;
@@ -153,6 +155,7 @@ module units_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .port_close  (port_close),
+    .gate_force  (gate_force),
     .logic_reset (logic_reset)
   );
 
@@ -160,6 +163,7 @@ module units_tb;
     .clk         (reg_clk),
     .rst_n       (reg_rst_n),
     .port_close  (reg_close),
+    .gate_force  (reg_gate_force),
     .logic_reset (reg_reset)
   );
 
@@ -169,7 +173,7 @@ module units_tb;
   dqe_reg_port u_reg_port (
     .reg_clk     (reg_clk),
     .reset       (reg_reset),
-    .gate_force  (reg_close),
+    .gate_force  (reg_gate_force),
     .scan_en     (1'b0),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
@@ -188,7 +192,7 @@ module units_tb;
   dqe_regs #(.LANES(LANES)) u_regs (
     .clk          (clk),
     .reset        (logic_reset),
-    .gate_force   (port_close),
+    .gate_force   (gate_force),
     .scan_en      (1'b0),
     .cross_req    (cross_req),
     .cross_write  (cross_write),
@@ -217,7 +221,7 @@ module units_tb;
   dqe_rate_load #(.LANES(LANES)) u_rate_load (
     .clk          (clk),
     .reset        (logic_reset),
-    .gate_force   (port_close),
+    .gate_force   (gate_force),
     .scan_en      (1'b0),
     .rate_req     (rate_req),
     .rate_class   (rate_class),
