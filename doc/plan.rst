@@ -429,9 +429,13 @@ template and next-position edge costs. The next edge costs of each incoming edge
 were chosen in the same cycle from that edge's shifted template: a class index from
 five template taps and a 16:1 mux of the F stages' per-class costs. The start and
 skip templates do not depend on the path, so their next edge costs are prepared
-outside the loop. No adder or compare follows the mux. Each state also keeps its
-template as it was at group entry (113 slots), which a winning group skip takes up
-again with sixteen zero levels in front.
+outside the loop. No adder or compare follows the mux. Each state also keeps the
+part of its template that positions below a skipped group can still read, as it
+was at group entry, and a winning group skip takes it up again with sixteen zero
+levels in front. A position below group ``g`` reaches at most 17 positions into the
+groups above it with its near neighbors, and its far neighbors land only in rows 0
+and 1 of the group row below, so 57 slots a state are kept (rows 0 and 1 of the
+later groups, and position ``16g+128``).
 
 .. list-table:: Loop budget at SS, LVT, to be confirmed by placed timing
    :header-rows: 1

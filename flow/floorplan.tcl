@@ -50,6 +50,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
     [ord::microns_to_dbu $die_right] [ord::microns_to_dbu $die_top]
 }
 
+# Report utilization over the L-shaped core
+set core_area [expr {($right - $left) * ($top - $bottom) - ($right - $notch_left) * ($top - $notch_bottom)}]
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+puts [format "core %.0f um2, instances %.0f um2, utilization %.1f%% before taps and scan flops" $core_area $cell_area [expr {100 * $cell_area / $core_area}]]
+
 # Find the macros
 set block [ord::get_db_block]
 set lane_macros {}

@@ -21,10 +21,10 @@ set func_sdc constraints/bistort_dqe_func.sdc
 set shift_sdc constraints/bistort_dqe_shift.sdc
 
 # Floorplan
-set die_width 290.0
-set die_height 290.0
-set notch_width 145.0
-set notch_height 145.0
+set die_width 232.0
+set die_height 232.0
+set notch_width 116.0
+set notch_height 116.0
 set core_margin 1.08
 set utilization_target 62
 set utilization_tolerance 6

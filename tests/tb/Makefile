@@ -20,6 +20,7 @@ VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module bistort_dqe_tb --ti
 build: $(BUILD)/obj/Vbistort_dqe_tb
 
 $(BUILD)/obj/Vbistort_dqe_tb: $(BENCH) $(RTL) $(MODELS)
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) -Mdir $(BUILD)/obj $(RTL) $(MODELS) -v $(KIT_CELLS) $(BENCH)
 
 # Build against a port-only stand-in of the top
