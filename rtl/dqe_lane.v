@@ -1,8 +1,6 @@
 // Trellis lane
 
-module dqe_lane #(
-  parameter LANE_INDEX = 0
-) (
+module dqe_lane (
   input  wire         clk,
   input  wire         reset,
   input  wire         gate_force,
@@ -151,12 +149,13 @@ module dqe_lane #(
   );
 
   // Rate flops, one gate a word, clocked on its load
-  reg  [1919:0] rates;
+  wire [1919:0] rates;
 
   genvar w;
   generate
     for (w = 0; w < 30; w = w + 1) begin : gen_rate
-      wire rate_clk;
+      wire       rate_clk;
+      reg [63:0] entries;
 
       dqe_clock_gate u_rate_gate (
         .clk         (clk),
@@ -166,8 +165,10 @@ module dqe_lane #(
       );
 
       always @(posedge rate_clk) begin
-        rates[64 * w +: 64] <= rate_value;
+        entries <= rate_value;
       end
+
+      assign rates[64 * w +: 64] = entries;
     end
   endgenerate
 

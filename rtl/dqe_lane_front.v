@@ -37,7 +37,7 @@ module dqe_lane_front (
       floor_log2 = 4'd0;
       for (i = 1; i < 12; i = i + 1) begin
         if (value[i]) begin
-          floor_log2 = i;
+          floor_log2 = i[3:0];
         end
       end
     end

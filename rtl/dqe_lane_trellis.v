@@ -152,7 +152,7 @@ module dqe_lane_trellis (
       localparam P0 = t >> 1;
       localparam P1 = (t >> 1) | 4;
       localparam Q = t >> 2;
-      localparam [0:0] ODD = t & 1;
+      localparam [0:0] ODD = (t & 1) == 1;
       localparam [0:0] HAS_START = t < 2;
 
       // Candidate costs
@@ -216,7 +216,9 @@ module dqe_lane_trellis (
       wire [18:0] start_even = even_costs[19 * start_class +: 19];
       wire [17:0] start_odd = odd_costs[18 * start_class +: 18];
 
-      wire [3:0]  skip_class = class_of({unpack_rows(saved[t]), 32'd0}, taps);
+      // Keep positions 16g to 16g+127 in the template, since position 16g+128 is out of reach from 16g-1
+      wire [257:0] skip_template = {unpack_rows(saved[t]), 32'd0};
+      wire [3:0]   skip_class = class_of(skip_template, taps);
       wire [18:0] skip_even = even_costs[19 * (Q * 16 + skip_class) +: 19];
       wire [17:0] skip_odd = odd_costs[18 * (Q * 16 + skip_class) +: 18];
 
@@ -228,7 +230,7 @@ module dqe_lane_trellis (
       wire [255:0] next_template = ({256{win0}} & {template[P0][253:0], level0})
                                  | ({256{win1}} & {template[P1][253:0], level1})
                                  | ({256{win_start}} & {254'd0, start_level})
-                                 | ({256{win_skip}} & {unpack_rows(saved[t]), 32'd0});
+                                 | ({256{win_skip}} & skip_template[255:0]);
       wire [18:0] next_even = ({19{win0}} & next0_even)
                             | ({19{win1}} & next1_even)
                             | ({19{win_start}} & start_even)

@@ -161,10 +161,16 @@ module dqe_last_search (
   reg  [17:0] last_rate;
   wire [14:0] suffix_rate = suffix_sum * lambda;
 
+  // Prefixes run from 0 to 9, so entries 8 and 9 are picked by bit 0 alone and no index leaves the table
+  wire [159:0] column_rates = rates[16 * 100 +: 160];
+  wire [159:0] row_rates = rates[16 * 110 +: 160];
+  wire [15:0]  column_high = prefix_x[0] ? column_rates[159:144] : column_rates[143:128];
+  wire [15:0]  row_high = prefix_y[0] ? row_rates[159:144] : row_rates[143:128];
+  wire [15:0]  rate_x = prefix_x[3] ? column_high : column_rates[16 * prefix_x[2:0] +: 16];
+  wire [15:0]  rate_y = prefix_y[3] ? row_high : row_rates[16 * prefix_y[2:0] +: 16];
+
   always @(posedge clk) begin
-    last_rate <= {2'd0, rates[16 * (100 + prefix_x) +: 16]}
-               + {2'd0, rates[16 * (110 + prefix_y) +: 16]}
-               + {6'd0, suffix_rate[14:3]};
+    last_rate <= {2'd0, rate_x} + {2'd0, rate_y} + {6'd0, suffix_rate[14:3]};
   end
 
   // Form the start candidates
@@ -199,7 +205,7 @@ module dqe_last_search (
   reg  [23:0] entry_cost [0:7];
   reg  [7:0]  entry_valid;
   reg  [31:0] entry_track;
-  reg  [31:0] group_sum;
+  reg  [23:0] group_sum;
   reg  [33:0] group_excess;
 
 
@@ -225,7 +231,7 @@ module dqe_last_search (
   // Sum the group's zero run and flag, and its excess for state 0
   always @(posedge clk) begin
     if (loop_pos[3:0] == 4'd2) begin
-      group_sum <= zero_group + {14'd0, zero_run} + {16'd0, rates[16 * 97 +: 16]};
+      group_sum <= zero_group[23:0] + {6'd0, zero_run} + {8'd0, rates[16 * 97 +: 16]};
       group_excess <= {2'b00, entry_track} + {2'b00, zero_group} + {16'd0, zero_run}
                     + {18'd0, rates[16 * 97 +: 16]} - {2'b00, tracker_next} - {10'd0, CLAMP_K};
     end
@@ -248,7 +254,7 @@ module dqe_last_search (
       for (t = 0; t < 8; t = t + 1) begin
         entry_offset = entry_cost[t] - entry_cost[0];
         skip_excess = group_excess + {{10{entry_offset[23]}}, entry_offset};
-        skip_costs[24 * t +: 24] <= over(skip_excess) ? limit : entry_cost[t] + group_sum[23:0];
+        skip_costs[24 * t +: 24] <= over(skip_excess) ? limit : entry_cost[t] + group_sum;
         skip_clamped[t] <= over(skip_excess);
         if (entry_valid[t] && in_block) begin
           assert (fits(skip_excess));
