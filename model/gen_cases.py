@@ -188,6 +188,8 @@ def tally(events, trace, note):
                                                trace["largest_difference"])
     if note:
         count(events, note)
+        if trace["empty"]:
+            count(events, f"{note} chosen empty")
 
 
 def report(case):
@@ -365,6 +367,7 @@ DIRECTED_REQUIREMENTS = (
     "start candidates clamped",
     "skip candidates clamped",
     "empty blocks",
+    "tiny block chosen empty",
     "empty-versus-path ties",
 )
 

@@ -35,8 +35,8 @@ class Results:
 
 # Independent cost function
 #
-# Written from the block plan without the model's helpers, so that the search
-# below shares no code with the trellis.
+# Keep this apart from the model's helpers so that the search below shares no
+# code with the trellis.
 
 class Block:
     def __init__(self, header, coefs, entries):
