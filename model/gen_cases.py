@@ -190,6 +190,8 @@ def tally(events, trace, note):
         count(events, note)
         if trace["empty"]:
             count(events, f"{note} chosen empty")
+        else:
+            count(events, f"{note} coding a path")
 
 
 def report(case):
@@ -357,6 +359,11 @@ def directed_case():
     for size in (0, 1):
         case.add(header(size, rate_class=6, step=0, scale=0, lam=0), [0] * fmt.block_width(size) ** 2,
                  "tie block")
+
+    # Full-scale rates with coefficients large enough to code
+    coefs = [clip16(rng.choice((-1, 1)) * rng.uniform(8000, 32767)) if rng.random() < 0.3 else 0
+             for _ in range(256)]
+    case.add(header(2, rate_class=7, step=300, scale=109, lam=4095), coefs, "full-scale rate block")
     return case
 
 
@@ -368,6 +375,9 @@ DIRECTED_REQUIREMENTS = (
     "skip candidates clamped",
     "empty blocks",
     "tiny block chosen empty",
+    "full-scale rate block coding a path",
+    "saturated group block coding a path",
+    "long zero run block coding a path",
     "empty-versus-path ties",
 )
 
