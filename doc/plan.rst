@@ -186,7 +186,7 @@ bit, scaled as the entries are).
 The last position (x, y) is coded as a prefix and a suffix per coordinate. For
 ``v < 4`` the prefix is ``v`` and there is no suffix. Otherwise, with
 ``L = floor(log2 v)``, the prefix is ``2L + ((v >> (L-1)) & 1)`` and the suffix has
-``L - 1`` bits. ``RL(n) = R(100 + prefix(x)) + R(110 + prefix(y)) + ((sx + sy) * lambda) >> 3``
+``L - 1`` bits. ``RL(n) = R(100 + prefix(x)) + R(110 + prefix(y)) + (((sx + sy) * lambda) >> 3)``
 with ``sx`` and ``sy`` the suffix lengths.
 
 Edge costs
@@ -243,6 +243,10 @@ when bit 23 of ``(a - b) mod 2^24`` is set. Every pair compared differs by less 
 no valid candidate stays invalid. States 0 and 1 are valid at every position, and
 all eight are valid from position ``N-3`` down.
 
+A path may pay the group flag ``R(96)`` for a group whose levels all come out zero,
+where that is cheaper than the skip. Such a group is reported as not coded (the
+summary counts groups by their levels), and the path's cost keeps ``R(96)``.
+
 The path's cost at the end is ``S(0, t)`` for the state that no other beats (lowest
 index on a tie). The empty block (every level zero) costs the sum of ``Z`` over all
 positions plus ``R(98)``. It is chosen only when it is strictly below the best path's
@@ -259,7 +263,7 @@ true cost exceeds ``ref + K`` is replaced by ``ref + K``, with ``K = 3,080,192``
 32-bit running ``Zacc`` and a 32-bit unwrapped copy of ``S(m, 0)``, advanced each
 cycle by the sign-extended 24-bit difference of consecutive ``S(m, 0)``. For
 ``n >= N-3`` no clamp is applied, and none is needed, since those candidates are
-below ``3 * 2^18``. A clamped candidate never wins (shown below), so the clamp never
+below 2^20. A clamped candidate never wins (shown below), so the clamp never
 changes a result.
 
 Bounds and word widths
@@ -287,12 +291,18 @@ below from the definitions above.
    * - ``a``, ``b``, ``k``
      - 0 to 32,768, 0 to 4,095, 0 to 4,096
      - 16, 12, 13 bits
+   * - ``r``
+     - 0 to 8,192
+     - 14 bits
    * - ``r * step``
-     - 0 to 8,191 x 4,095
+     - 0 to 8,192 x 4,095 = 33,546,240
      - 25 bits
-   * - ``D`` before the edge clamp
-     - 0 to 16,776,960
+   * - ``D``
+     - 0 to 16,776,704
      - 24 bits
+   * - Edge and start sums before the clamp at EMAX
+     - 0 to 16,919,485
+     - 25 bits
    * - Scaled rate ``R``
      - 0 to 65,504
      - 16 bits

@@ -108,8 +108,8 @@ set lane_slots [list \
     coef_mem1 [list [expr {($notch_left + $right) / 2 + $ch / 2}] [expr {$bottom + 2 * $coef_height + $ch + $h}] R0]] \
 ]
 set rate_slots [dict create \
-  rate1 [list [expr {$notch_left - $w}] [expr {$notch_bottom - $coef_height}] MY] \
-  rate0 [list [expr {$notch_left - $w}] [expr {$notch_bottom - 2 * $coef_height - $h}] MY]]
+  rate1 [list [expr {$notch_left - $w}] [expr {$notch_bottom - $coef_height - $macro_grid_y}] MY] \
+  rate0 [list [expr {$notch_left - $w}] [expr {$notch_bottom - 2 * $coef_height - $h - $macro_grid_y}] MY]]
 if {$lanes > [llength $lane_slots]} {
   error "the arrangement has room for [llength $lane_slots] lanes, not $lanes"
 }

@@ -41,7 +41,11 @@ module dqe_lane (
 
   // Forward pass and traceback hand-off
   reg         busy;
-  reg  [60:0] pass_header;
+  reg  [1:0]  size;
+  reg  [11:0] step;
+  reg  [15:0] scale;
+  reg  [11:0] lambda;
+  reg  [15:0] tag;
   reg         result_pending;
   reg         tb_start;
   reg         tb_owns;
@@ -50,11 +54,6 @@ module dqe_lane (
   wire        tb_mem_done;
 
   wire [60:0] head_header = run_buf ? header1 : header0;
-  wire [1:0]  size = pass_header[1:0];
-  wire [11:0] step = pass_header[16:5];
-  wire [15:0] scale = pass_header[32:17];
-  wire [11:0] lambda = pass_header[44:33];
-  wire [15:0] tag = pass_header[60:45];
 
   wire signed [11:0] loop_pos;
   wire        pass_go = !busy && accepted[run_buf] && filled[run_buf] && rates_ready
@@ -108,7 +107,11 @@ module dqe_lane (
       header1 <= blk_header;
     end
     if (pass_go) begin
-      pass_header <= head_header;
+      size <= head_header[1:0];
+      step <= head_header[16:5];
+      scale <= head_header[32:17];
+      lambda <= head_header[44:33];
+      tag <= head_header[60:45];
     end
   end
 

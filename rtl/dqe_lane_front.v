@@ -43,6 +43,29 @@ module dqe_lane_front (
     end
   endfunction
 
+  // Copy the header fields next to their multiplies
+  // The copies trail the header by one cycle, and the first coefficient reaches a multiply
+  // three cycles after the pass starts.
+  reg [7:0]  scale_lo;
+  reg [7:0]  scale_hi;
+  reg [5:0]  step_lo [0:3];
+  reg [5:0]  step_hi [0:3];
+  reg [11:0] lambda_even;
+  reg [11:0] lambda_odd;
+
+  integer i;
+
+  always @(posedge clk) begin
+    scale_lo <= scale[7:0];
+    scale_hi <= scale[15:8];
+    for (i = 0; i < 4; i = i + 1) begin
+      step_lo[i] <= step[5:0];
+      step_hi[i] <= step[11:6];
+    end
+    lambda_even <= lambda;
+    lambda_odd <= lambda;
+  end
+
   // Fetch the coefficient word
   reg [63:0] word;
 
@@ -69,8 +92,8 @@ module dqe_lane_front (
   reg        neg3;
 
   always @(posedge clk) begin
-    scaled_lo3 <= mag2 * scale[7:0];
-    scaled_hi3 <= mag2 * scale[15:8];
+    scaled_lo3 <= mag2 * scale_lo;
+    scaled_hi3 <= mag2 * scale_hi;
     mag3 <= mag2;
     neg3 <= neg2;
   end
@@ -118,12 +141,10 @@ module dqe_lane_front (
   wire [11:0] odd_minus4 = odd_level4 - 12'd1;
   wire        odd_one4 = odd_level4 == 12'd1;
 
-  integer i;
-
   always @(posedge clk) begin
     for (i = 0; i < 4; i = i + 1) begin
-      recon_lo5[i] <= recon4[i] * step[5:0];
-      recon_hi5[i] <= recon4[i] * step[11:6];
+      recon_lo5[i] <= recon4[i] * step_lo[i];
+      recon_hi5[i] <= recon4[i] * step_hi[i];
     end
     square_lo5 <= mag4 * mag4[7:0];
     square_hi5 <= mag4 * mag4[15:8];
@@ -149,8 +170,8 @@ module dqe_lane_front (
   reg [15:0] mag6;
   reg        neg6;
 
-  wire [16:0] even_rem_full5 = even_bits5 * lambda;
-  wire [16:0] odd_rem_full5 = odd_bits5 * lambda;
+  wire [16:0] even_rem_full5 = even_bits5 * lambda_even;
+  wire [16:0] odd_rem_full5 = odd_bits5 * lambda_odd;
 
   always @(posedge clk) begin
     for (i = 0; i < 4; i = i + 1) begin
@@ -254,10 +275,10 @@ module dqe_lane_front (
   end
 
   // Add the path-independent terms of every edge
-  reg [17:0] zero_part10;
+  reg [17:0] zero_part10 [0:1];
   reg [17:0] odd_part10 [0:1];
   reg [17:0] even_part10 [0:1];
-  reg        odd_one10;
+  reg [7:0]  odd_one10;
   reg [1:0]  even_clip10;
   reg [1:0]  odd_clip10;
   reg [11:0] base10;
@@ -267,15 +288,15 @@ module dqe_lane_front (
   wire [15:0] start_odd_rate = odd_one9 ? rates[16 * 1 +: 16] : rates[16 * 2 +: 16];
 
   always @(posedge clk) begin
-    zero_part10 <= saturate({3'd0, zero_dist9} + {10'd0, group_rate});
     for (i = 0; i < 2; i = i + 1) begin
+      zero_part10[i] <= saturate({3'd0, zero_dist9} + {10'd0, group_rate});
       odd_part10[i] <= saturate({2'd0, dist9[2 * i + 1]} + {12'd0, odd_rem9} + {10'd0, group_rate});
       even_part10[i] <= saturate({2'd0, dist9[2 * i]} + {12'd0, even_rem9} + {10'd0, group_rate});
     end
     zero_run <= saturate({3'd0, zero_dist9});
     start_even <= saturate({2'd0, dist9[0]} + {12'd0, even_rem9} + {10'd0, rates[16 * 2 +: 16]});
     start_odd <= saturate({2'd0, dist9[1]} + {12'd0, odd_rem9} + {10'd0, start_odd_rate});
-    odd_one10 <= odd_one9;
+    odd_one10 <= {8{odd_one9}};
     even_clip10 <= even_clip9;
     odd_clip10 <= odd_clip9;
     base10 <= base9;
@@ -299,9 +320,9 @@ module dqe_lane_front (
     for (q = 0; q < 2; q = q + 1) begin
       for (cl = 0; cl < 16; cl = cl + 1) begin
         entry = q * 48 + cl * 3;
-        odd_rate = odd_one10 ? rates[16 * (entry + 1) +: 16] : rates[16 * (entry + 2) +: 16];
+        odd_rate = odd_one10[q * 4 + cl / 4] ? rates[16 * (entry + 1) +: 16] : rates[16 * (entry + 2) +: 16];
         odd_costs[18 * (q * 16 + cl) +: 18] <= saturate({8'd0, odd_part10[q]} + {10'd0, odd_rate});
-        zero_cost = saturate({8'd0, zero_part10} + {10'd0, rates[16 * entry +: 16]});
+        zero_cost = saturate({8'd0, zero_part10[q]} + {10'd0, rates[16 * entry +: 16]});
         level_cost = saturate({8'd0, even_part10[q]} + {10'd0, rates[16 * (entry + 2) +: 16]});
         even_costs[19 * (q * 16 + cl) +: 19] <= zero_cost <= level_cost ? {1'b1, zero_cost} : {1'b0, level_cost};
       end

@@ -40,7 +40,7 @@ def pin_off_edge(text):
 
 def macro_turned_away(text):
     """Mirror the lane 0 survivor memory so that its pins face the die edge."""
-    pattern = re.compile(r"^(\s*- gen_lane\\\[0\\\]\.u_surv_mem\S* \S+ \+ (?:FIXED|PLACED) \([^)]*\) )(N|FN)\b", re.M)
+    pattern = re.compile(r"^(\s*- gen_lane\\\[0\\\]\.\S*u_surv_mem\S* \S+ \+ (?:FIXED|PLACED) \([^)]*\) )(N|FN)\b", re.M)
     return pattern.sub(lambda m: m.group(1) + ("FN" if m.group(2) == "N" else "N"), text, count=1)
 
 
