@@ -15,9 +15,9 @@ module dqe_last_search (
   input  wire [7:0]         state_valid,
   output reg  [47:0]        start_costs,
   output reg  [1:0]         start_clamped,
-  output reg  [191:0]       skip_costs,
+  output wire [191:0]       skip_costs,
   output reg  [7:0]         skip_valid,
-  output reg  [7:0]         skip_clamped,
+  output wire [7:0]         skip_clamped,
   output reg  [2:0]         final_state,
   output reg                empty,
   output reg  [23:0]        final_cost
@@ -56,7 +56,7 @@ module dqe_last_search (
   endfunction
 
   wire signed [11:0] last = {2'b00, last_pos};
-  wire signed [11:0] pos_rate = loop_pos - 12'sd4;
+  wire signed [11:0] pos_rate = loop_pos - 12'sd5;
   wire        in_block = !loop_pos[11] && loop_pos <= last;
   wire [23:0] state0 = state_costs[23:0];
 
@@ -96,9 +96,6 @@ module dqe_last_search (
   // Decode the last-position prefixes
   reg  [4:0] coord_x;
   reg  [4:0] coord_y;
-  reg  [3:0] prefix_x;
-  reg  [3:0] prefix_y;
-  reg  [2:0] suffix_sum;
   reg  [1:0] suffix_x;
   reg  [1:0] suffix_y;
   reg  [3:0] next_prefix_x;
@@ -151,26 +148,40 @@ module dqe_last_search (
     end
   end
 
+  reg  [3:0] prefix_x;
+  reg  [3:0] prefix_y;
+  reg  [1:0] suffix_length_x;
+  reg  [1:0] suffix_length_y;
+
   always @(posedge clk) begin
     prefix_x <= next_prefix_x;
     prefix_y <= next_prefix_y;
-    suffix_sum <= {1'b0, suffix_x} + {1'b0, suffix_y};
+    suffix_length_x <= suffix_x;
+    suffix_length_y <= suffix_y;
   end
 
   // Price the last position
-  reg  [17:0] last_rate;
-  wire [14:0] suffix_rate = suffix_sum * lambda;
-
   // Prefixes run from 0 to 9, so entries 8 and 9 are picked by bit 0 alone and no index leaves the table
   wire [159:0] column_rates = rates[16 * 100 +: 160];
   wire [159:0] row_rates = rates[16 * 110 +: 160];
   wire [15:0]  column_high = prefix_x[0] ? column_rates[159:144] : column_rates[143:128];
   wire [15:0]  row_high = prefix_y[0] ? row_rates[159:144] : row_rates[143:128];
-  wire [15:0]  rate_x = prefix_x[3] ? column_high : column_rates[16 * prefix_x[2:0] +: 16];
-  wire [15:0]  rate_y = prefix_y[3] ? row_high : row_rates[16 * prefix_y[2:0] +: 16];
+  wire [2:0]   suffix_sum = {1'b0, suffix_length_x} + {1'b0, suffix_length_y};
+  wire [14:0]  suffix_full = suffix_sum * lambda;
+
+  reg  [15:0] rate_x;
+  reg  [15:0] rate_y;
+  reg  [11:0] suffix_rate;
+  reg  [17:0] last_rate;
 
   always @(posedge clk) begin
-    last_rate <= {2'd0, rate_x} + {2'd0, rate_y} + {6'd0, suffix_rate[14:3]};
+    rate_x <= prefix_x[3] ? column_high : column_rates[16 * prefix_x[2:0] +: 16];
+    rate_y <= prefix_y[3] ? row_high : row_rates[16 * prefix_y[2:0] +: 16];
+    suffix_rate <= suffix_full[14:3];
+  end
+
+  always @(posedge clk) begin
+    last_rate <= {2'd0, rate_x} + {2'd0, rate_y} + {6'd0, suffix_rate};
   end
 
   // Form the start candidates
@@ -204,10 +215,8 @@ module dqe_last_search (
   // Save the state costs on entry to a group
   reg  [23:0] entry_cost [0:7];
   reg  [7:0]  entry_valid;
-  reg  [31:0] entry_track;
   reg  [23:0] group_sum;
   reg  [33:0] group_excess;
-
 
   always @(posedge clk) begin
     if (reset) begin
@@ -217,30 +226,42 @@ module dqe_last_search (
     end
   end
 
+  // Turn the entry costs of states 1 to 7 into offsets from state 0 a cycle later
   always @(posedge clk) begin
-    for (t = 0; t < 8; t = t + 1) begin
-      if (in_block && loop_pos[3:0] == 4'd15) begin
+    if (in_block && loop_pos[3:0] == 4'd15) begin
+      for (t = 0; t < 8; t = t + 1) begin
         entry_cost[t] <= state_costs[24 * t +: 24];
       end
     end
     if (loop_pos[3:0] == 4'd14) begin
-      entry_track <= tracker;
+      for (t = 1; t < 8; t = t + 1) begin
+        entry_cost[t] <= entry_cost[t] - entry_cost[0];
+      end
     end
   end
 
-  // Sum the group's zero run and flag, and its excess for state 0
+  // Sum state 0's skip candidate
   always @(posedge clk) begin
     if (loop_pos[3:0] == 4'd2) begin
-      group_sum <= zero_group[23:0] + {6'd0, zero_run} + {8'd0, rates[16 * 97 +: 16]};
-      group_excess <= {2'b00, entry_track} + {2'b00, zero_group} + {16'd0, zero_run}
-                    + {18'd0, rates[16 * 97 +: 16]} - {2'b00, tracker_next} - {10'd0, CLAMP_K};
+      group_sum <= entry_cost[0] + zero_group[23:0] + {6'd0, zero_run} + {8'd0, rates[16 * 97 +: 16]};
+    end
+  end
+
+  // Run state 0's skip excess through the group
+  // From position 16g+14 it holds the group's zero run so far plus R(97) less K, less the rise of the
+  // tracker since then. Each cycle adds the zero run and takes off the cost step, so it needs no
+  // wide sum at the end.
+  wire [23:0] state0_change = state0 - state0_prev;
+
+  always @(posedge clk) begin
+    if (loop_pos[3:0] == 4'd15) begin
+      group_excess <= {2'b00, zero_group} + {16'd0, zero_run} + {18'd0, rates[16 * 97 +: 16]} - {10'd0, CLAMP_K};
+    end else begin
+      group_excess <= group_excess + {16'd0, zero_run} - {{10{state0_change[23]}}, state0_change};
     end
   end
 
   // Clamp the skip candidates, each offset from state 0 by its entry cost
-  reg  [23:0] entry_offset;
-  reg  [33:0] skip_excess;
-
   always @(posedge clk) begin
     if (reset) begin
       skip_valid <= 8'd0;
@@ -249,19 +270,40 @@ module dqe_last_search (
     end
   end
 
-  always @(posedge clk) begin
-    if (loop_pos[3:0] == 4'd1) begin
-      for (t = 0; t < 8; t = t + 1) begin
-        entry_offset = entry_cost[t] - entry_cost[0];
-        skip_excess = group_excess + {{10{entry_offset[23]}}, entry_offset};
-        skip_costs[24 * t +: 24] <= over(skip_excess) ? limit : entry_cost[t] + group_sum;
-        skip_clamped[t] <= over(skip_excess);
-        if (entry_valid[t] && in_block) begin
+  genvar state;
+  generate
+    for (state = 0; state < 8; state = state + 1) begin : gen_skip
+      wire [23:0] offset;
+
+      if (state == 0) begin : gen_base
+        assign offset = 24'd0;
+      end else begin : gen_offset
+        assign offset = entry_cost[state];
+      end
+
+      wire [33:0] skip_excess = group_excess + {{10{offset[23]}}, offset};
+      wire        skip_over = over(skip_excess);
+
+      reg  [23:0] cost;
+      reg         clamped;
+
+      always @(posedge clk) begin
+        if (loop_pos[3:0] == 4'd1) begin
+          cost <= skip_over ? limit : group_sum + offset;
+          clamped <= skip_over;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (loop_pos[3:0] == 4'd1 && entry_valid[state] && in_block) begin
           assert (fits(skip_excess));
         end
       end
+
+      assign skip_costs[24 * state +: 24] = cost;
+      assign skip_clamped[state] = clamped;
     end
-  end
+  endgenerate
 
   // Choose the final state, one state a cycle, and the empty block
   reg  [31:0] empty_cost;
@@ -283,7 +325,7 @@ module dqe_last_search (
       best_cost <= scan_cost;
     end
     if (loop_pos == -12'sd9) begin
-      best_true <= tracker + widen(best_cost - state0);
+      best_true <= tracker + widen(best_cost - state0_prev);
     end
     if (loop_pos == -12'sd10) begin
       empty <= empty_cost < best_true;
