@@ -54,7 +54,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +verilator+rand+reset+2 +verilator+seed+1",
