@@ -146,7 +146,10 @@ module dqe_lane_trellis (
   endgenerate
 
   // Select the survivor of each state
+  localparam COPIES = 5;
+
   genvar t;
+  genvar copy;
   generate
     for (t = 0; t < 8; t = t + 1) begin : gen_state
       localparam P0 = t >> 1;
@@ -176,30 +179,40 @@ module dqe_lane_trellis (
       wire [23:0] skip_pred1 = skip_cost - cost[P1] - {6'd0, edge1};
       wire [23:0] skip_start = skip_cost - start_cost;
 
-      wire p1_beats_p0 = beats(pred1_pred0);
-      wire st_beats_p0 = beats(start_pred0);
-      wire st_beats_p1 = beats(start_pred1);
-      wire sk_beats_p0 = beats(skip_pred0);
-      wire sk_beats_p1 = beats(skip_pred1);
-      wire sk_beats_st = beats(skip_start);
+      (* keep = "true" *) wire p1_beats_p0 = beats(pred1_pred0);
+      (* keep = "true" *) wire st_beats_p0 = beats(start_pred0);
+      (* keep = "true" *) wire st_beats_p1 = beats(start_pred1);
+      (* keep = "true" *) wire sk_beats_p0 = beats(skip_pred0);
+      (* keep = "true" *) wire sk_beats_p1 = beats(skip_pred1);
+      (* keep = "true" *) wire sk_beats_st = beats(skip_start);
 
-      // Decision, earliest of the best
-      wire win0 = pred0_ok
-                && !(pred1_ok && p1_beats_p0)
-                && !(start_ok && st_beats_p0)
-                && !(skip_ok && sk_beats_p0);
-      wire win1 = pred1_ok
-                && !(pred0_ok && !p1_beats_p0)
-                && !(start_ok && st_beats_p1)
-                && !(skip_ok && sk_beats_p1);
-      wire win_start = start_ok
-                     && !(pred0_ok && !st_beats_p0)
-                     && !(pred1_ok && !st_beats_p1)
-                     && !(skip_ok && sk_beats_st);
-      wire win_skip = skip_ok
-                    && !(pred0_ok && !sk_beats_p0)
-                    && !(pred1_ok && !sk_beats_p1)
-                    && !(start_ok && !sk_beats_st);
+      // Decision, earliest of the best, in one copy per group of loads
+      // Copy 0 drives the cost, edge cost and record bits, copies 1 to 4 a quarter of the template
+      // each, so no copy drives much over 64 loads. Synthesis would merge equal logic back into one
+      // net of some 320 loads, so the copies are marked dont_touch and the compares they share keep.
+      (* dont_touch = "true" *) wire [COPIES-1:0] win0;
+      (* dont_touch = "true" *) wire [COPIES-1:0] win1;
+      (* dont_touch = "true" *) wire [COPIES-1:0] win_start;
+      (* dont_touch = "true" *) wire [COPIES-1:0] win_skip;
+
+      for (copy = 0; copy < COPIES; copy = copy + 1) begin : gen_copy
+        assign win0[copy] = pred0_ok
+                          && !(pred1_ok && p1_beats_p0)
+                          && !(start_ok && st_beats_p0)
+                          && !(skip_ok && sk_beats_p0);
+        assign win1[copy] = pred1_ok
+                          && !(pred0_ok && !p1_beats_p0)
+                          && !(start_ok && st_beats_p1)
+                          && !(skip_ok && sk_beats_p1);
+        assign win_start[copy] = start_ok
+                               && !(pred0_ok && !st_beats_p0)
+                               && !(pred1_ok && !st_beats_p1)
+                               && !(skip_ok && sk_beats_st);
+        assign win_skip[copy] = skip_ok
+                              && !(pred0_ok && !sk_beats_p0)
+                              && !(pred1_ok && !sk_beats_p1)
+                              && !(start_ok && !sk_beats_st);
+      end
 
       // Levels coded on the edges into this state
       wire [1:0] level0 = ODD ? odd_clip : even_out_level[P0];
@@ -223,22 +236,32 @@ module dqe_lane_trellis (
       wire [17:0] skip_odd = odd_costs[18 * (Q * 16 + skip_class) +: 18];
 
       // Select cost, template and next edge costs
-      wire [23:0] next_cost = ({24{win0}} & pred0_cost)
-                            | ({24{win1}} & pred1_cost)
-                            | ({24{win_start}} & start_cost)
-                            | ({24{win_skip}} & skip_cost);
-      wire [255:0] next_template = ({256{win0}} & {template[P0][253:0], level0})
-                                 | ({256{win1}} & {template[P1][253:0], level1})
-                                 | ({256{win_start}} & {254'd0, start_level})
-                                 | ({256{win_skip}} & skip_template[255:0]);
-      wire [18:0] next_even = ({19{win0}} & next0_even)
-                            | ({19{win1}} & next1_even)
-                            | ({19{win_start}} & start_even)
-                            | ({19{win_skip}} & skip_even);
-      wire [17:0] next_odd = ({18{win0}} & next0_odd)
-                           | ({18{win1}} & next1_odd)
-                           | ({18{win_start}} & start_odd)
-                           | ({18{win_skip}} & skip_odd);
+      wire [23:0] next_cost = ({24{win0[0]}} & pred0_cost)
+                            | ({24{win1[0]}} & pred1_cost)
+                            | ({24{win_start[0]}} & start_cost)
+                            | ({24{win_skip[0]}} & skip_cost);
+      wire [18:0] next_even = ({19{win0[0]}} & next0_even)
+                            | ({19{win1[0]}} & next1_even)
+                            | ({19{win_start[0]}} & start_even)
+                            | ({19{win_skip[0]}} & skip_even);
+      wire [17:0] next_odd = ({18{win0[0]}} & next0_odd)
+                           | ({18{win1[0]}} & next1_odd)
+                           | ({18{win_start[0]}} & start_odd)
+                           | ({18{win_skip[0]}} & skip_odd);
+
+      wire [255:0] template0 = {template[P0][253:0], level0};
+      wire [255:0] template1 = {template[P1][253:0], level1};
+      wire [255:0] template_start = {254'd0, start_level};
+      wire [255:0] next_template;
+
+      for (copy = 1; copy < COPIES; copy = copy + 1) begin : gen_template
+        localparam LOW = 64 * (copy - 1);
+
+        assign next_template[LOW +: 64] = ({64{win0[copy]}} & template0[LOW +: 64])
+                                        | ({64{win1[copy]}} & template1[LOW +: 64])
+                                        | ({64{win_start[copy]}} & template_start[LOW +: 64])
+                                        | ({64{win_skip[copy]}} & skip_template[LOW +: 64]);
+      end
 
       always @(posedge loop_clk) begin
         if (reset) begin
@@ -262,20 +285,20 @@ module dqe_lane_trellis (
       // Clamped candidates never win
       always @(posedge loop_clk) begin
         if (!reset) begin
-          assert (!(win_start && start_clamped[t & 1] && HAS_START));
-          assert (!(win_skip && skip_clamped[t]));
+          assert (!(win_start[0] && start_clamped[t & 1] && HAS_START));
+          assert (!(win_skip[0] && skip_clamped[t]));
         end
       end
 
       // Record bits
-      assign decisions[2 * t] = win1;
-      assign decisions[2 * t + 1] = !ODD && ((win0 && even_edge[P0][18]) || (win1 && even_edge[P1][18]));
-      assign skip_taken[t] = win_skip;
+      assign decisions[2 * t] = win1[0];
+      assign decisions[2 * t + 1] = !ODD && ((win0[0] && even_edge[P0][18]) || (win1[0] && even_edge[P1][18]));
+      assign skip_taken[t] = win_skip[0];
       assign state_costs[24 * t +: 24] = cost[t];
       assign state_valid[t] = valid[t];
 
       if (HAS_START) begin : gen_start_bit
-        assign decisions[16 + t] = win_start;
+        assign decisions[16 + t] = win_start[0];
       end
     end
   endgenerate
