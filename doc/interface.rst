@@ -326,7 +326,7 @@ during a reset.
      - ``coef_ready``, ``lvl_valid`` and ``sum_valid`` are low from the second ``clk`` edge after ``rst_n`` falls until the second edge after it rises. Every block in flight is lost: nothing more of it is sent, and a block whose header or coefficients were being sent must be sent again whole, header first. Registers and counters return to their reset values. Rate tables keep their contents. A register access not yet acknowledged gets ``reg_ack`` only after the reset, and is performed then (a second time if the reset cut it off after it was performed). An acknowledged access is unaffected
    * - ``reg_rst_n`` alone
      - 4 ``reg_clk`` cycles
-     - ``reg_ack`` is low from the second ``reg_clk`` edge after ``reg_rst_n`` falls, and ``reg_req`` is ignored until the second edge after it rises. An access in flight is performed once or not at all, and the requester must repeat it if it did not see ``reg_ack``. The core keeps running
+     - ``reg_ack`` is low from the second ``reg_clk`` edge after ``reg_rst_n`` falls, and ``reg_req`` is ignored until the second edge after it rises. An access cut off by the reset is performed after it if ``reg_req`` is still high, so it can be performed twice (a write leaves the same result). A requester that lowered ``reg_req`` during the reset must repeat an access whose ``reg_ack`` it did not see. The core keeps running
    * - Both
      - Both lengths
      - Each as above. An access is never acknowledged until both resets have ended

@@ -21,8 +21,6 @@ module dqe_reg_port (
   input  wire [31:0] cross_rdata
 );
 
-  reg         armed;
-
   wire        ack_sync;
   wire        start;
   wire        done;
@@ -37,20 +35,16 @@ module dqe_reg_port (
   );
 
   // Forward a new request
-  // A request still high from before a reset is not forwarded, so an access
-  // cut off by the reset is performed at most once.
-  assign start = reg_req & armed & ~cross_req & ~reg_ack & ~ack_sync & ~gate_force;
+  // A request still high after a reset is forwarded again once the core has
+  // dropped its acknowledge, so a requester that kept waiting is served.
+  assign start = reg_req & ~cross_req & ~reg_ack & ~ack_sync & ~gate_force;
   assign done = cross_req & ack_sync;
 
   always @(posedge reg_clk) begin
     if (reset) begin
-      armed <= 1'b0;
       cross_req <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
-      if (~reg_req) begin
-        armed <= 1'b1;
-      end
       if (start) begin
         cross_req <= 1'b1;
       end else if (done) begin

@@ -749,8 +749,14 @@ module units_tb;
     check("reg_ack before the reset", reg_ack, 1'b1);
     check("ID before the reset", reg_rdata, ID_VALUE);
     reg_port_reset(5);
-    repeat (4) @(posedge reg_clk);
-    check("held request not taken again after the reset", reg_ack, 1'b0);
+    check("reg_ack low after the reset", reg_ack, 1'b0);
+    waited = 0;
+    while (!reg_ack && waited < TIMEOUT) begin
+      @(posedge reg_clk);
+      waited = waited + 1;
+    end
+    check("held request served again after the reset", reg_ack, 1'b1);
+    check("ID of the repeated read", reg_rdata, ID_VALUE);
     #0.2;
     reg_req = 1'b0;
     repeat (4) @(posedge reg_clk);
