@@ -181,7 +181,9 @@ header is expected is accepted and dropped.
      - Ignored
 
 A header is accepted when a lane has a free coefficient buffer, the ``hold`` bit of
-CONTROL is 0 and no rate-table access is waiting. Dispatch takes lanes in
+CONTROL is 0 and no rate-table access is waiting. Where a header is expected,
+``coef_ready`` waits for these conditions whatever ``coef_head`` is, so a stray beat
+is dropped only when a header could have been accepted. Dispatch takes lanes in
 round-robin order and passes over a lane with no free buffer. It writes 64 bits a
 cycle, so ``coef_ready`` is high at most every other cycle during a block.
 
@@ -257,7 +259,7 @@ is valid while ``reg_ack`` is high after a read. An access takes about four
      - STATUS
      - RO
      -
-     - [0] ``idle``: no block in flight. [1] ``rate_busy``: an accepted block awaits or undergoes its rate load, so a rate-table access would wait. [15:8] blocks in flight (accepted and summary not yet transferred)
+     - [0] ``idle``: no block in flight. [1] ``rate_busy``: an accepted block awaits or undergoes its rate load, so a rate-table access would wait. [15:8] blocks in flight (accepted and summary not yet transferred). Other bits read 0
    * - 0x003
      - BLOCKS_IN
      - RO
