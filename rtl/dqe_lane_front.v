@@ -105,16 +105,12 @@ module dqe_lane_front (
   wire [12:0] even_less3 = base3[0] ? {1'b0, base3} : base3 == 12'd0 ? 13'd1 : {1'b0, base3} - 13'd1;
 
   reg [11:0] base4;
-  reg [12:0] even_level4;
-  reg [11:0] odd_level4;
   reg [13:0] recon4 [0:3];
   reg [15:0] mag4;
   reg        neg4;
 
   always @(posedge clk) begin
     base4 <= base3;
-    even_level4 <= even_level3;
-    odd_level4 <= {base3[11:1], 1'b1};
     recon4[0] <= {even_level3, 1'b0};
     recon4[1] <= {1'b0, base3[11:1], 2'b10};
     recon4[2] <= {even_less3, 1'b1};
@@ -137,9 +133,10 @@ module dqe_lane_front (
   reg [15:0] mag5;
   reg        neg5;
 
-  wire [11:0] even_minus4 = even_level4[11:0] - 12'd1;
-  wire [11:0] odd_minus4 = odd_level4 - 12'd1;
-  wire        odd_one4 = odd_level4 == 12'd1;
+  // Take the levels less one from the base and the reconstruction indices
+  wire [11:0] even_minus4 = recon4[2][12:1];
+  wire [11:0] odd_minus4 = {base4[11:1], 1'b0};
+  wire        odd_one4 = base4[11:1] == 11'd0;
 
   always @(posedge clk) begin
     for (i = 0; i < 4; i = i + 1) begin
@@ -148,10 +145,10 @@ module dqe_lane_front (
     end
     square_lo5 <= mag4 * mag4[7:0];
     square_hi5 <= mag4 * mag4[15:8];
-    even_bits5 <= {floor_log2(even_level4[12] ? 12'd4095 : even_minus4), 1'b1};
+    even_bits5 <= {floor_log2(even_minus4), 1'b1};
     odd_bits5 <= odd_one4 ? 5'd0 : {floor_log2(odd_minus4), 1'b1};
     odd_one5 <= odd_one4;
-    even_clip5 <= even_level4 == 13'd2 ? 2'd2 : 2'd3;
+    even_clip5 <= base4 <= 12'd2 ? 2'd2 : 2'd3;
     odd_clip5 <= odd_one4 ? 2'd1 : 2'd3;
     base5 <= base4;
     mag5 <= mag4;

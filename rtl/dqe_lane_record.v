@@ -9,22 +9,46 @@ module dqe_lane_record (
   input  wire               sign,
   input  wire [17:0]        decisions,
   input  wire [7:0]         skip_taken,
-  output reg                write,
-  output reg  [7:0]         addr,
-  output reg  [127:0]       data
+  output wire               write,
+  output wire [7:0]         addr,
+  output wire [127:0]       data
 );
 
-  wire [31:0]  record = {1'b0, decisions, sign, base_level};
-  wire         word_done = active && loop_pos[1:0] == 2'd0;
-  wire         group_done = word_done && loop_pos[3:0] == 4'd0;
-  wire         hold_word = word_done && loop_pos[3:0] == 4'd4;
-  wire [7:0]   word_addr = loop_pos[9:2];
+  // Register the decisions with their position before packing
+  // The decisions settle late in the loop cycle, so they get a cycle of their own here.
+  reg          record_active;
+  reg  [9:0]   record_pos;
+  reg  [11:0]  record_base;
+  reg          record_sign;
+  reg  [17:0]  record_decisions;
+  reg  [7:0]   record_skips;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      record_active <= 1'b0;
+    end else begin
+      record_active <= active;
+    end
+  end
+
+  always @(posedge clk) begin
+    record_pos <= loop_pos[9:0];
+    record_base <= base_level;
+    record_sign <= sign;
+    record_decisions <= decisions;
+    record_skips <= skip_taken;
+  end
+
+  wire [31:0]  record = {1'b0, record_decisions, record_sign, record_base};
+  wire         word_done = record_active && record_pos[1:0] == 2'd0;
+  wire         group_done = word_done && record_pos[3:0] == 4'd0;
+  wire         hold_word = word_done && record_pos[3:0] == 4'd4;
+  wire [7:0]   word_addr = record_pos[9:2];
 
   reg  [95:0]  collect;
   reg  [127:0] held;
   reg          second;
-  reg  [127:0] second_data;
-  reg  [7:0]   second_addr;
+  reg  [3:0]   held_skips;
 
   wire [127:0] word = {collect, record};
 
@@ -39,38 +63,29 @@ module dqe_lane_record (
 
   // Collect four records a word
   always @(posedge clk) begin
-    if (active) begin
+    if (record_active) begin
       collect <= word[95:0];
     end
     if (hold_word) begin
       held <= word;
     end
+    if (group_done) begin
+      held_skips <= record_skips[7:4];
+    end
   end
 
-  // Write each word, and both group-skip words after position 16g
+  // Write each word as it fills, and the held word in the cycle after position 16g
   always @(posedge clk) begin
     if (reset) begin
-      write <= 1'b0;
       second <= 1'b0;
     end else begin
-      write <= (word_done && !hold_word) || second;
       second <= group_done;
     end
   end
 
-  always @(posedge clk) begin
-    if (group_done) begin
-      data <= with_skips(held, skip_taken[7:4]);
-      addr <= word_addr + 8'd1;
-      second_data <= with_skips(word, skip_taken[3:0]);
-      second_addr <= word_addr;
-    end else if (word_done && !hold_word) begin
-      data <= word;
-      addr <= word_addr;
-    end else if (second) begin
-      data <= second_data;
-      addr <= second_addr;
-    end
-  end
+  // The cycle after position 16g sits in word 4g-1, so the held word 4g+1 is two words up
+  assign write = (word_done && !hold_word) || second;
+  assign addr = second ? word_addr + 8'd2 : word_addr;
+  assign data = second ? with_skips(held, held_skips) : with_skips(word, group_done ? record_skips[3:0] : 4'd0);
 
 endmodule
