@@ -253,8 +253,15 @@ module dqe_last_search (
   // wide sum at the end.
   wire [23:0] state0_change = state0 - state0_prev;
 
+  // Flag position 16g+15 a cycle ahead to take the select off the position's fanout
+  reg         group_entry;
+
   always @(posedge clk) begin
-    if (loop_pos[3:0] == 4'd15) begin
+    group_entry <= loop_pos[3:0] == 4'd0;
+  end
+
+  always @(posedge clk) begin
+    if (group_entry) begin
       group_excess <= {2'b00, zero_group} + {16'd0, zero_run} + {18'd0, rates[16 * 97 +: 16]} - {10'd0, CLAMP_K};
     end else begin
       group_excess <= group_excess + {16'd0, zero_run} - {{10{state0_change[23]}}, state0_change};
@@ -311,7 +318,15 @@ module dqe_last_search (
   reg  [23:0] best_cost;
   reg  [31:0] best_true;
 
-  wire [2:0]  scan_state = 3'd0 - loop_pos[2:0] - 3'd1;
+  // Register the scanned state and its window a cycle ahead, since the position falls by one a cycle
+  reg         scanning;
+  reg  [2:0]  scan_state;
+
+  always @(posedge clk) begin
+    scanning <= loop_pos <= -12'sd1 && loop_pos >= -12'sd7;
+    scan_state <= 3'd0 - loop_pos[2:0];
+  end
+
   wire [23:0] scan_cost = state_costs[24 * scan_state +: 24];
   wire [23:0] scan_difference = scan_cost - best_cost;
 
@@ -320,7 +335,7 @@ module dqe_last_search (
       best_state <= 3'd0;
       best_cost <= state0;
       empty_cost <= zero_acc + {16'd0, rates[16 * 98 +: 16]};
-    end else if (loop_pos <= -12'sd2 && loop_pos >= -12'sd8 && scan_difference[23]) begin
+    end else if (scanning && scan_difference[23]) begin
       best_state <= scan_state;
       best_cost <= scan_cost;
     end
