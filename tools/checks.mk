@@ -1,0 +1,42 @@
+# Tool commands for the design checks
+
+CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+CHECK_BUILD ?= $(CHECK_ROOT)/build/checks
+CHECK_THREADS := 4
+KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101
+
+# Four-state reset simulation
+XPROP_BUILD := $(CHECK_BUILD)/xprop
+XPROP_NETLIST ?= $(CHECK_ROOT)/build/synth/bistort_dqe.v
+XPROP_RTL_LIST ?= $(CHECK_ROOT)/rtl/files.f
+XPROP_OPTIONS = --top xprop_tb --timescale 1ns/1ps --seed 1 --threads 1
+
+.PHONY: xprop xprop-netlist eqcheck
+
+xprop:
+	mkdir -p $(XPROP_BUILD)/rtl
+	cd $(CHECK_ROOT) && { poppy sim $(XPROP_OPTIONS) --cache $(XPROP_BUILD)/rtl/cache \
+	  -v $(KIT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(wildcard $(CHECK_ROOT)/tests/models/*.v) \
+	  $(shell cat $(XPROP_RTL_LIST)) tests/xprop/xprop_tb.sv; \
+	  echo $$? > $(XPROP_BUILD)/rtl/status; } 2>&1 | tee $(XPROP_BUILD)/rtl/xprop.log
+	exit $$(cat $(XPROP_BUILD)/rtl/status)
+
+# The kit models only its RVT cells. The LVT and SLVT cells share their function,
+# so run-time copies are renamed to the netlist's suffixes. The clock gate comes
+# with them, which is why the RTL's clock-gate model is left out here.
+xprop-netlist:
+	mkdir -p $(XPROP_BUILD)/netlist/cells
+	for group in $(KIT_CELL_GROUPS); do \
+	  for suffix in L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$suffix/g" $(KIT_CELL_DIR)/asap7sc7p5t_$$group.v \
+	      > $(XPROP_BUILD)/netlist/cells/$${group}_$$suffix.v; \
+	  done; \
+	done
+	cd $(CHECK_ROOT) && { poppy sim $(XPROP_OPTIONS) -nospecify --cache $(XPROP_BUILD)/netlist/cache \
+	  $(foreach group,$(KIT_CELL_GROUPS),$(foreach suffix,L SL,-v $(XPROP_BUILD)/netlist/cells/$(group)_$(suffix).v)) \
+	  -v tests/models/fakeram_256x64.v -v tests/models/fakeram_256x128.v \
+	  $(XPROP_NETLIST) tests/xprop/xprop_tb.sv; \
+	  echo $$? > $(XPROP_BUILD)/netlist/status; } 2>&1 | tee $(XPROP_BUILD)/netlist/xprop.log
+	exit $$(cat $(XPROP_BUILD)/netlist/status)
