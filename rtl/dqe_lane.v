@@ -56,6 +56,10 @@ module dqe_lane (
   wire [60:0] head_header = run_buf ? header1 : header0;
 
   wire signed [11:0] loop_pos;
+  wire        loop_active;
+  wire        loop_first;
+  wire        loop_skip;
+  wire        loop_save;
   wire        pass_go = !busy && accepted[run_buf] && filled[run_buf] && rates_ready
                      && !result_pending && !tb_owns;
   wire        pass_end = busy && loop_pos == -12'sd11;
@@ -195,7 +199,11 @@ module dqe_lane (
     .select      (select),
     .group_flag  (group_flag),
     .taps        (taps),
-    .loop_pos    (loop_pos)
+    .loop_pos    (loop_pos),
+    .loop_active (loop_active),
+    .loop_first  (loop_first),
+    .loop_skip   (loop_skip),
+    .loop_save   (loop_save)
   );
 
   // Coefficient buffers
@@ -260,13 +268,8 @@ module dqe_lane (
     .odd_clip   (odd_clip)
   );
 
-  // Loop position decode
+  // Last position of the block
   wire [9:0] last_pos = size == 2'd0 ? 10'd15 : size == 2'd1 ? 10'd63 : size == 2'd2 ? 10'd255 : 10'd1023;
-  wire signed [11:0] last_signed = {2'b00, last_pos};
-  wire       loop_active = !loop_pos[11] && loop_pos <= last_signed;
-  wire       loop_first = loop_pos == last_signed;
-  wire       loop_skip = loop_active && loop_pos[3:0] == 4'd0 && loop_pos != 12'sd0;
-  wire       loop_save = loop_active && loop_pos[3:0] == 4'd15;
 
   // Add, compare, select
   wire [47:0]  start_costs;

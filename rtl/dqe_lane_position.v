@@ -12,7 +12,11 @@ module dqe_lane_position (
   output reg  [1:0]         select,
   output reg                group_flag,
   output reg  [19:0]        taps,
-  output reg  signed [11:0] loop_pos
+  output reg  signed [11:0] loop_pos,
+  output reg                loop_active,
+  output reg                loop_first,
+  output reg                loop_skip,
+  output reg                loop_save
 );
 
   // Stage of the loop behind the fetch stage
@@ -35,16 +39,38 @@ module dqe_lane_position (
   end
 
   // Count positions at the fetch stage and the loop
+  wire signed [11:0] last_signed = {2'b00, last};
+  wire signed [11:0] loop_next = load ? last_signed + LOOP_STAGE : run ? loop_pos - 12'sd1 : loop_pos;
+
   always @(posedge clk) begin
     if (reset) begin
       pos <= -12'sd64;
       loop_pos <= -12'sd64;
-    end else if (load) begin
-      pos <= {2'b00, last};
-      loop_pos <= {2'b00, last} + LOOP_STAGE;
-    end else if (run) begin
-      pos <= pos - 12'sd1;
-      loop_pos <= loop_pos - 12'sd1;
+    end else begin
+      loop_pos <= loop_next;
+      if (load) begin
+        pos <= last_signed;
+      end else if (run) begin
+        pos <= pos - 12'sd1;
+      end
+    end
+  end
+
+  // Decode the loop controls from the next loop position
+  // They feed the loop's selects and clock gates, so they leave registers rather than the count.
+  wire next_active = !loop_next[11] && loop_next <= last_signed;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      loop_active <= 1'b0;
+      loop_first <= 1'b0;
+      loop_skip <= 1'b0;
+      loop_save <= 1'b0;
+    end else begin
+      loop_active <= next_active;
+      loop_first <= loop_next == last_signed;
+      loop_skip <= next_active && loop_next[3:0] == 4'd0 && loop_next != 12'sd0;
+      loop_save <= next_active && loop_next[3:0] == 4'd15;
     end
   end
 
