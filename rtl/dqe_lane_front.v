@@ -10,8 +10,8 @@ module dqe_lane_front (
   input  wire [15:0]    scale,
   input  wire [11:0]    lambda,
   input  wire [1919:0]  rates,
-  output reg  [607:0]   even_costs,
-  output reg  [575:0]   odd_costs,
+  output wire [607:0]   even_costs,
+  output wire [575:0]   odd_costs,
   output reg  [17:0]    zero_run,
   output reg  [17:0]    start_even,
   output reg  [17:0]    start_odd,
@@ -272,9 +272,11 @@ module dqe_lane_front (
   end
 
   // Add the path-independent terms of every edge
-  reg [17:0] zero_part10 [0:1];
+  // The zero and even terms are kept once per eight classes, since each bit feeds both the sum
+  // and the compare of the even choice.
+  reg [17:0] zero_part10 [0:3];
   reg [17:0] odd_part10 [0:1];
-  reg [17:0] even_part10 [0:1];
+  reg [17:0] even_part10 [0:3];
   reg [7:0]  odd_one10;
   reg [1:0]  even_clip10;
   reg [1:0]  odd_clip10;
@@ -286,9 +288,11 @@ module dqe_lane_front (
 
   always @(posedge clk) begin
     for (i = 0; i < 2; i = i + 1) begin
-      zero_part10[i] <= saturate({3'd0, zero_dist9} + {10'd0, group_rate});
       odd_part10[i] <= saturate({2'd0, dist9[2 * i + 1]} + {12'd0, odd_rem9} + {10'd0, group_rate});
-      even_part10[i] <= saturate({2'd0, dist9[2 * i]} + {12'd0, even_rem9} + {10'd0, group_rate});
+    end
+    for (i = 0; i < 4; i = i + 1) begin
+      zero_part10[i] <= saturate({3'd0, zero_dist9} + {10'd0, group_rate});
+      even_part10[i] <= saturate({2'd0, dist9[2 * (i / 2)]} + {12'd0, even_rem9} + {10'd0, group_rate});
     end
     zero_run <= saturate({3'd0, zero_dist9});
     start_even <= saturate({2'd0, dist9[0]} + {12'd0, even_rem9} + {10'd0, rates[16 * 2 +: 16]});
@@ -306,24 +310,38 @@ module dqe_lane_front (
   reg [11:0] base11;
   reg        neg11;
 
-  integer q;
-  integer cl;
-  integer entry;
-  reg [17:0] zero_cost;
-  reg [17:0] level_cost;
-  reg [15:0] odd_rate;
+  genvar quantizer;
+  genvar level_class;
 
-  always @(posedge clk) begin
-    for (q = 0; q < 2; q = q + 1) begin
-      for (cl = 0; cl < 16; cl = cl + 1) begin
-        entry = q * 48 + cl * 3;
-        odd_rate = odd_one10[q * 4 + cl / 4] ? rates[16 * (entry + 1) +: 16] : rates[16 * (entry + 2) +: 16];
-        odd_costs[18 * (q * 16 + cl) +: 18] <= saturate({8'd0, odd_part10[q]} + {10'd0, odd_rate});
-        zero_cost = saturate({8'd0, zero_part10[q]} + {10'd0, rates[16 * entry +: 16]});
-        level_cost = saturate({8'd0, even_part10[q]} + {10'd0, rates[16 * (entry + 2) +: 16]});
-        even_costs[19 * (q * 16 + cl) +: 19] <= zero_cost <= level_cost ? {1'b1, zero_cost} : {1'b0, level_cost};
+  generate
+    for (quantizer = 0; quantizer < 2; quantizer = quantizer + 1) begin : gen_quantizer
+      for (level_class = 0; level_class < 16; level_class = level_class + 1) begin : gen_class
+        localparam ENTRY = quantizer * 48 + level_class * 3;
+        localparam PART = quantizer * 2 + level_class / 8;
+        localparam INDEX = quantizer * 16 + level_class;
+
+        wire [15:0] odd_rate = odd_one10[quantizer * 4 + level_class / 4] ? rates[16 * (ENTRY + 1) +: 16] : rates[16 * (ENTRY + 2) +: 16];
+        wire [18:0] zero_sum = {1'b0, zero_part10[PART]} + {3'd0, rates[16 * ENTRY +: 16]};
+        wire [18:0] level_sum = {1'b0, even_part10[PART]} + {3'd0, rates[16 * (ENTRY + 2) +: 16]};
+
+        // Compare the sums ahead of their clamps, since zero also wins once the level's sum reaches EMAX
+        wire        zero_wins = zero_sum <= level_sum || level_sum >= {1'b0, EMAX};
+
+        reg  [17:0] odd_cost;
+        reg  [18:0] even_cost;
+
+        always @(posedge clk) begin
+          odd_cost <= saturate({8'd0, odd_part10[quantizer]} + {10'd0, odd_rate});
+          even_cost <= zero_wins ? {1'b1, saturate({7'd0, zero_sum})} : {1'b0, saturate({7'd0, level_sum})};
+        end
+
+        assign odd_costs[18 * INDEX +: 18] = odd_cost;
+        assign even_costs[19 * INDEX +: 19] = even_cost;
       end
     end
+  endgenerate
+
+  always @(posedge clk) begin
     even_clip11 <= even_clip10;
     odd_clip11 <= odd_clip10;
     base11 <= base10;
