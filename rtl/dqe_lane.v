@@ -347,7 +347,7 @@ module dqe_lane (
     .clk        (pass_clk),
     .reset      (reset),
     .active     (loop_active),
-    .loop_pos   (loop_pos),
+    .loop_pos   (loop_pos[9:0]),
     .base_level (base_level),
     .sign       (sign),
     .decisions  (decisions),

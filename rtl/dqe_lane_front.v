@@ -196,15 +196,23 @@ module dqe_lane_front (
   reg [11:0] base7;
   reg        neg7;
 
-  reg [26:0] error6;
-  reg [26:0] error_mag6;
+  function [15:0] error_size;
+    input [15:0] magnitude;
+    input [25:0] recon;
+    reg   [26:0] error;
+    reg   [26:0] size;
+    begin
+      error = {11'd0, magnitude} - {1'b0, recon};
+      size = error[26] ? 27'd0 - error : error;
+      error_size = |size[26:16] ? 16'hFFFF : size[15:0];
+    end
+  endfunction
+
   wire [31:0] zero_round6 = square6 + 32'd128;
 
   always @(posedge clk) begin
     for (i = 0; i < 4; i = i + 1) begin
-      error6 = {11'd0, mag6} - {1'b0, recon6[i]};
-      error_mag6 = error6[26] ? 27'd0 - error6 : error6;
-      error7[i] <= |error_mag6[26:16] ? 16'hFFFF : error_mag6[15:0];
+      error7[i] <= error_size(mag6, recon6[i]);
     end
     zero_dist7 <= zero_round6[30:8];
     even_rem7 <= even_rem6;
@@ -254,12 +262,19 @@ module dqe_lane_front (
   reg [11:0] base9;
   reg        neg9;
 
-  reg [31:0] dist_round8;
+  function [23:0] round_square;
+    input [23:0] low;
+    input [23:0] high;
+    reg   [31:0] sum;
+    begin
+      sum = {8'd0, low} + {high, 8'd0} + 32'd128;
+      round_square = sum[31:8];
+    end
+  endfunction
 
   always @(posedge clk) begin
     for (i = 0; i < 4; i = i + 1) begin
-      dist_round8 = {8'd0, error_lo8[i]} + {error_hi8[i], 8'd0} + 32'd128;
-      dist9[i] <= dist_round8[31:8];
+      dist9[i] <= round_square(error_lo8[i], error_hi8[i]);
     end
     zero_dist9 <= zero_dist8;
     even_rem9 <= even_rem8;

@@ -4,7 +4,7 @@ module dqe_lane_record (
   input  wire               clk,
   input  wire               reset,
   input  wire               active,
-  input  wire signed [11:0] loop_pos,
+  input  wire [9:0]         loop_pos,
   input  wire [11:0]        base_level,
   input  wire               sign,
   input  wire [17:0]        decisions,
@@ -32,7 +32,7 @@ module dqe_lane_record (
   end
 
   always @(posedge clk) begin
-    record_pos <= loop_pos[9:0];
+    record_pos <= loop_pos;
     record_base <= base_level;
     record_sign <= sign;
     record_decisions <= decisions;
