@@ -3,7 +3,6 @@
 CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_BUILD ?= $(CHECK_ROOT)/build/checks
-CHECK_THREADS := 4
 KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101
 
@@ -40,3 +39,14 @@ xprop-netlist:
 	  $(XPROP_NETLIST) tests/xprop/xprop_tb.sv; \
 	  echo $$? > $(XPROP_BUILD)/netlist/status; } 2>&1 | tee $(XPROP_BUILD)/netlist/xprop.log
 	exit $$(cat $(XPROP_BUILD)/netlist/status)
+
+# Equivalence of a netlist with the RTL
+# The routed netlist with stitched scan chains goes in through EQ_NETLIST, with
+# the synthesis stages still as hints.
+EQ_NETLIST ?= $(CHECK_ROOT)/build/synth/bistort_dqe.v
+EQ_STAGES ?= $(CHECK_ROOT)/build/synth/stages
+EQ_RTL_LIST ?= $(CHECK_ROOT)/rtl/files.f
+EQ_WORK ?= $(CHECK_BUILD)/eqcheck
+
+eqcheck:
+	$(CHECK_ROOT)/tools/eqcheck.sh $(EQ_NETLIST) $(EQ_STAGES) $(EQ_WORK) $(EQ_RTL_LIST)
