@@ -232,8 +232,27 @@ module dqe_lane (
     .rdata (coef_rdata1)
   );
 
+  // Track whether reset has acted
+  // Only the assertions read this count. It starts at 0 in simulation, and the
+  // checks start after four cycles of reset in a row, because before that the
+  // synchronizer itself can hand out a few random reset cycles.
+  reg  [2:0] reset_cycles;
+  wire       checks_on;
+
+  initial reset_cycles = 3'd0;
+
   always @(posedge clk) begin
-    assert (!(write0 && read0) && !(write1 && read1));
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset ? reset_cycles + 3'd1 : 3'd0;
+    end
+  end
+
+  assign checks_on = reset_cycles == 3'd4;
+
+  always @(posedge clk) begin
+    if (checks_on && !reset) begin
+      assert (!(write0 && read0) && !(write1 && read1));
+    end
   end
 
   // Candidates and edge costs
@@ -367,7 +386,9 @@ module dqe_lane (
   );
 
   always @(posedge clk) begin
-    assert (!(record_write && surv_ce));
+    if (checks_on && !reset) begin
+      assert (!(record_write && surv_ce));
+    end
   end
 
   // Traceback

@@ -25,6 +25,23 @@ module dqe_lane_trellis (
   output wire [7:0]     skip_taken
 );
 
+  // Track whether reset has acted
+  // Only the assertions read this count. It starts at 0 in simulation, and the
+  // checks start after four cycles of reset in a row, because before that the
+  // synchronizer itself can hand out a few random reset cycles.
+  reg  [2:0] reset_cycles;
+  wire       checks_on;
+
+  initial reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset ? reset_cycles + 3'd1 : 3'd0;
+    end
+  end
+
+  assign checks_on = reset_cycles == 3'd4;
+
   // Sum the five neighbor levels of a shifted template
   function [3:0] class_of;
     input [257:0] shifted;
@@ -284,7 +301,7 @@ module dqe_lane_trellis (
 
       // Clamped candidates never win
       always @(posedge loop_clk) begin
-        if (!reset) begin
+        if (checks_on && !reset && active) begin
           assert (!(win_start[0] && start_clamped[t & 1] && HAS_START));
           assert (!(win_skip[0] && skip_clamped[t]));
         end

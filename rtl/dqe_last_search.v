@@ -23,6 +23,23 @@ module dqe_last_search (
   output reg  [23:0]        final_cost
 );
 
+  // Track whether reset has acted
+  // Only the assertions read this count. It starts at 0 in simulation, and the
+  // checks start after four cycles of reset in a row, because before that the
+  // synchronizer itself can hand out a few random reset cycles.
+  reg  [2:0] reset_cycles;
+  wire       checks_on;
+
+  initial reset_cycles = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset ? reset_cycles + 3'd1 : 3'd0;
+    end
+  end
+
+  assign checks_on = reset_cycles == 3'd4;
+
   localparam [23:0] CLAMP_K = 24'h2F0000;
 
   function [31:0] widen;
@@ -207,7 +224,7 @@ module dqe_last_search (
   end
 
   always @(posedge clk) begin
-    if (clamp_on && in_block) begin
+    if (checks_on && !reset && clamp_on && in_block) begin
       assert (fits(start_excess0) && fits(start_excess1));
     end
   end
@@ -302,7 +319,7 @@ module dqe_last_search (
       end
 
       always @(posedge clk) begin
-        if (loop_pos[3:0] == 4'd1 && entry_valid[state] && in_block) begin
+        if (checks_on && !reset && loop_pos[3:0] == 4'd1 && entry_valid[state] && in_block) begin
           assert (fits(skip_excess));
         end
       end
