@@ -324,7 +324,7 @@ during a reset.
      - Minimum length
      - Effect
    * - ``rst_n`` alone
-     - 16 ``clk`` cycles
+     - 24 ``clk`` cycles
      - ``coef_ready``, ``lvl_valid`` and ``sum_valid`` are low from the second ``clk`` edge after ``rst_n`` falls until the second edge after it rises. Every block in flight is lost: nothing more of it is sent, and a block whose header or coefficients were being sent must be sent again whole, header first. Registers and counters return to their reset values. Rate tables keep their contents. A register access not yet acknowledged gets ``reg_ack`` only after the reset, and is performed then (a second time if the reset cut it off after it was performed). An acknowledged access is unaffected
    * - ``reg_rst_n`` alone
      - 4 ``reg_clk`` cycles
@@ -333,9 +333,12 @@ during a reset.
      - Both lengths
      - Each as above. An access is never acknowledged until both resets have ended
 
-The core reset is at least 16 ``clk`` cycles (about four ``reg_clk`` cycles) so that an
-acknowledge cut short by it has crossed to ``reg_clk`` and its read data has been
-taken before the access is performed again.
+The core reset is at least 24 ``clk`` cycles (about six ``reg_clk`` cycles). This
+covers two crossings. An acknowledge cut short by the reset has crossed to
+``reg_clk`` and its read data has been taken before the access is performed again.
+When both resets start together, as at power-up, the register port has cleared
+its request and the core's synchronizer has seen it cleared before the core logic
+leaves reset, so no access starts from the power-up state.
 
 No port accepts a transfer while the logic behind it is in reset: ``coef_ready`` is low
 and no level or summary is offered during a core reset, and ``reg_ack`` cannot rise

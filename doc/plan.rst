@@ -518,9 +518,10 @@ The register port crosses with a four-phase level handshake through a two-flop
 ``dqe_sync`` each way. Address, write data and read data are held in flops while
 their request or acknowledge is high, so they cross qualified by the handshake.
 Constraints bound every crossing path with ``set_max_delay`` and leave its hold
-check out. The core reset lasts at least 16 ``clk`` cycles so that an acknowledge
+check out. The core reset lasts at least 24 ``clk`` cycles, so that an acknowledge
 cut short by it has crossed and its read data has been taken before the access is
-performed again.
+performed again, and so that at power-up the register port's cleared request has
+crossed before the core leaves reset.
 
 Modes, scan and clock gating
 ----------------------------

@@ -271,6 +271,14 @@ module dqe_traceback (
   always @(posedge clk) begin
     if (walk_fire) begin
       lvl_data <= beat;
+    end
+  end
+
+  // Reset the last flag, since it leaves the block as a control output
+  always @(posedge clk) begin
+    if (reset) begin
+      lvl_last <= 1'b0;
+    end else if (walk_fire) begin
       lvl_last <= final_word;
     end
   end

@@ -7,7 +7,7 @@ module xprop_tb;
   localparam real CLK_PERIOD = 0.909;
   localparam real REG_PERIOD = 3.641;
   localparam real DRIVE_DELAY = 0.1;
-  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 24;
   localparam int REG_RESET_CYCLES = 4;
   localparam int CHECK_CYCLES = 400;
   localparam int ACK_TIMEOUT = 200;
