@@ -414,8 +414,10 @@ The coefficient buffer of a finished forward pass is free for dispatch at once.
      - Cycles
    * - Forward pass
      - 1,024
-   * - Pipeline fill and drain
+   * - Pipeline fill (13 stages from the coefficient read to the loop) and drain
      - about 16
+   * - Final-state search, one state a cycle
+     - 7
    * - Traceback, one survivor word a cycle
      - 256 plus a few
    * - Hand-offs
@@ -431,8 +433,9 @@ The loop
 
 Everything that does not depend on this cycle's decisions is computed ahead of the
 loop. The loop stage holds, for each state, its 24-bit cost and valid bit, its
-template (the clipped levels ``min(|k|, 3)`` of the path's positions ``n+1`` to
-``n+129``, 258 bits), and the registered costs of its two outgoing edges. In one
+template (the clipped levels ``min(|k|, 3)`` of the path's next 128 positions, 256
+bits, to which an edge adds its own level as the 129th), and the registered costs
+of its two outgoing edges. In one
 cycle each state adds its cost to the cost of each incoming edge, compares its
 candidates by the sign of their 24-bit differences, and loads the winner's cost,
 template and next-position edge costs. The next edge costs of each incoming edge
@@ -474,7 +477,7 @@ later groups, and position ``16g+128``).
    * - 16:1 mux of per-class edge costs
      -
      - 185
-   * - Decision fanout (about 600 loads, duplicated sign tree)
+   * - Decision fanout (five copies of the decision, about 60 loads each)
      - 110
      - 110
    * - Select into the registers
@@ -483,6 +486,10 @@ later groups, and position ``16g+128``).
    * - Remaining margin
      - 94
      - 200
+
+Each state keeps its six compares single and drives five copies of the decision
+logic: one for the cost, the edge costs and the survivor bits, and one for each
+quarter of the template. The copies are marked to be kept through synthesis.
 
 SLVT goes on these two paths first. The rate flops feed the F stages only.
 
