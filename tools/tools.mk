@@ -13,6 +13,9 @@ SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 LAYOUT := laypnr -threads $(THREADS) -no_splash -exit
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | tail -1)
 
+# Router settings that OpenROAD lacks, sourced by each stage from the scan chains on
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Pictures
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
 PICTURE_VERSION := $(shell openroad -version 2>/dev/null | tail -1)
