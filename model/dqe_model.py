@@ -176,7 +176,23 @@ class Position:
         self.dk1 = (distortion(self.a, 0, self.k1, step), distortion(self.a, 1, self.k1, step))
 
 
-def edge_costs(pos, scaled, lam, flag):
+def even_choice_variant(rule, sum_zero, sum_even):
+    """Zero choice of an even edge under a deliberately wrong rule."""
+    if rule == "unclamped":
+        return sum_zero <= sum_even
+    if rule == "saturated above EMAX":
+        return sum_zero <= sum_even or sum_even > EMAX
+    zero_saturated, even_saturated = sum_zero >= EMAX, sum_even >= EMAX
+    if rule == "even wins saturated ties" and zero_saturated and even_saturated:
+        return False
+    if rule == "zero saturated inverted" and zero_saturated and not even_saturated:
+        return True
+    if rule == "even saturated inverted" and even_saturated and not zero_saturated:
+        return False
+    return min(sum_zero, EMAX) <= min(sum_even, EMAX)
+
+
+def edge_costs(pos, scaled, lam, flag, even_rule=None):
     """Return the 64 edge costs, the even-edge zero choices and the levels."""
     costs = [0] * 64
     zero = [False] * 64
@@ -190,7 +206,14 @@ def edge_costs(pos, scaled, lam, flag):
             cost_zero = min(pos.d0 + level_rate(scaled, lam, q, cl, 0) + flag, EMAX)
             cost_even = min(pos.dk0[q] + level_rate(scaled, lam, q, cl, pos.k0) + flag, EMAX)
             index = edge_index(q, cl, 0)
-            if cost_zero <= cost_even:
+            if even_rule is not None:
+                sum_zero = pos.d0 + level_rate(scaled, lam, q, cl, 0) + flag
+                sum_even = pos.dk0[q] + level_rate(scaled, lam, q, cl, pos.k0) + flag
+                if even_choice_variant(even_rule, sum_zero, sum_even):
+                    costs[index], zero[index], levels[index] = cost_zero, True, 0
+                else:
+                    costs[index], levels[index] = cost_even, pos.k0
+            elif cost_zero <= cost_even:
                 costs[index], zero[index], levels[index] = cost_zero, True, 0
             else:
                 costs[index], levels[index] = cost_even, pos.k0
@@ -239,6 +262,41 @@ def select(candidates, stats, where):
     return winners[0]
 
 
+def signed_cost(difference):
+    difference &= COST_MASK
+    return difference - (1 << COST_BITS) if difference >> (COST_BITS - 1) else difference
+
+
+def wrapped_select(candidates):
+    """Pick a winner on the 24-bit costs alone, with no window checks."""
+    for i, mine in enumerate(candidates):
+        if all(j == i or (j < i and beats(mine, other)) or (j > i and not beats(other, mine))
+               for j, other in enumerate(candidates)):
+            return i
+
+    # Fall back to a running compare where the wrap breaks transitivity
+    best = 0
+    for i in range(1, len(candidates)):
+        if beats(candidates[i], candidates[best]):
+            best = i
+    return best
+
+
+# Deliberately wrong hardware, for checking that the test cases can see it
+#
+# A variant is a dict with any of these keys, and the model run with one keeps
+# its 24-bit costs as the hardware would and drops the checks that such a fault
+# would trip:
+#   clamp            "off", "starts off" or "skips off"
+#   clamp_k          K used both for the decision and for the clamped value
+#   reference_shift  j, so the excess is measured against S(n+3+j, 0)
+#   skip_reference   "entry", so a skip's excess is measured against S(16g+16, 0)
+#   even_rule        "unclamped", "saturated above EMAX", "even wins saturated ties",
+#                    "zero saturated inverted" or "even saturated inverted"
+
+VARIANT_KEYS = ("clamp", "clamp_k", "reference_shift", "skip_reference", "even_rule")
+
+
 # Forward pass, traceback and summary
 
 class Candidate:
@@ -254,8 +312,14 @@ class Candidate:
         self.clamped = clamped
 
 
-def run_block(header_fields, coefs, rates):
+def run_block(header_fields, coefs, rates, variant=None):
     """Run one block and return its scan-order levels, summary word and trace."""
+    if variant is not None:
+        unknown = set(variant) - set(VARIANT_KEYS)
+        if unknown:
+            raise ValueError(f"unknown variant keys {sorted(unknown)}")
+    faulty = variant is not None
+    variant = variant or {}
     geo = geometry(header_fields["size"])
     count = geo.count
     if len(coefs) != count:
@@ -301,22 +365,38 @@ def run_block(header_fields, coefs, rates):
 
         # Compute the 64 edge costs
         flag = scaled[ENTRY_GROUP_CODED] if (n & 15) == 15 and group > 0 else 0
-        costs, zero, edge_levels = edge_costs(pos, scaled, lam, flag)
+        costs, zero, edge_levels = edge_costs(pos, scaled, lam, flag, variant.get("even_rule"))
 
         # Form the clamp reference
         if n <= count - 4:
             ref_true = tracker_at[n + 3]
             ref_wrapped = state0_wrapped[n + 3]
-            check(ref_true == state0_true[n + 3], f"{where}: unwrapped tracker is not exact")
-            check(ref_wrapped == ref_true & COST_MASK, f"{where}: reference wrap mismatch")
+            if not faulty:
+                check(ref_true == state0_true[n + 3], f"{where}: unwrapped tracker is not exact")
+                check(ref_wrapped == ref_true & COST_MASK, f"{where}: reference wrap mismatch")
         else:
             ref_true = None
 
-        def clamp(raw):
+        def clamp(raw, kind=START):
+            if faulty:
+                return faulty_clamp(raw, kind)
             if ref_true is not None and raw > ref_true + CLAMP_K:
                 limit = ref_true + CLAMP_K
                 return Candidate(None, limit, raw=raw, clamped=True,
                                  wrapped=(ref_wrapped + CLAMP_K) & COST_MASK)
+            return Candidate(None, raw)
+
+        def faulty_clamp(raw, kind):
+            switched_off = {"off": (START, SKIP), "starts off": (START,), "skips off": (SKIP,)}
+            if ref_true is None or kind in switched_off.get(variant.get("clamp"), ()):
+                return Candidate(None, raw)
+            k = variant.get("clamp_k", CLAMP_K)
+            measured = tracker_at[min(n + 3 + variant.get("reference_shift", 0), count - 1)]
+            if kind == SKIP and variant.get("skip_reference") == "entry":
+                measured = tracker_at[n + 16]
+            if raw > measured + k:
+                return Candidate(None, ref_true + k, raw=raw, clamped=True,
+                                 wrapped=(ref_wrapped + k) & COST_MASK)
             return Candidate(None, raw)
 
         # Build the start and skip candidates
@@ -332,7 +412,11 @@ def run_block(header_fields, coefs, rates):
             entry_valid, entry_wrapped, entry_true, entry_paths = entry
             for t in range(8):
                 if entry_valid[t]:
-                    candidate = clamp(entry_true[t] + group_zero[group] + scaled[ENTRY_GROUP_SKIPPED])
+                    entry_cost = entry_true[t]
+                    if faulty:
+                        # Rebuild the entry cost from the 24-bit costs as the hardware does
+                        entry_cost = tracker_at[n + 16] + signed_cost(entry_wrapped[t] - entry_wrapped[0])
+                    candidate = clamp(entry_cost + group_zero[group] + scaled[ENTRY_GROUP_SKIPPED], SKIP)
                     if not candidate.clamped:
                         raw_wrapped = (entry_wrapped[t] + group_zero[group]
                                        + scaled[ENTRY_GROUP_SKIPPED]) & COST_MASK
@@ -368,9 +452,12 @@ def run_block(header_fields, coefs, rates):
             if not candidates:
                 continue
 
-            choice = candidates[select([(c.wrapped, c.true_cost) for c in candidates],
-                                       stats, f"{where} state {t}")]
-            check(not choice.clamped, f"{where} state {t}: a clamped candidate wins")
+            if faulty:
+                choice = candidates[wrapped_select([c.wrapped for c in candidates])]
+            else:
+                choice = candidates[select([(c.wrapped, c.true_cost) for c in candidates],
+                                           stats, f"{where} state {t}")]
+                check(not choice.clamped, f"{where} state {t}: a clamped candidate wins")
             winners[t] = choice
             new_valid[t] = True
             new_wrapped[t] = choice.wrapped
@@ -433,10 +520,15 @@ def run_block(header_fields, coefs, rates):
         step_info["record"] = records[step_info["position"]]
 
     # Choose the final state and the empty block
-    final = select([(wrapped[t], true[t]) for t in range(8) if valid[t]], stats,
-                   f"block tag {header_fields['tag']} final state")
+    if faulty:
+        final = wrapped_select([wrapped[t] for t in range(8) if valid[t]])
+    else:
+        final = select([(wrapped[t], true[t]) for t in range(8) if valid[t]], stats,
+                       f"block tag {header_fields['tag']} final state")
     final = [t for t in range(8) if valid[t]][final]
     best = true[final]
+    if faulty:
+        best = (tracker + signed_cost(wrapped[final] - wrapped[0])) & TRACKER_MASK
     is_empty = empty_cost < best
 
     # Follow the survivor records back

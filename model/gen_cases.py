@@ -141,6 +141,11 @@ def run_case(case, rng_junk=None):
 
         levels, summary_word, trace = model.run_block(header, coefs, case.rates_for(index))
         results.append((levels, summary_word, trace))
+        tally_even_edges(events, header, coefs, levels, trace)
+        excess = largest_winning_excess(trace)
+        if excess is not None:
+            events["largest winning start or skip above S(n+3, 0)"] = max(
+                events.get("largest winning start or skip above S(n+3, 0)", excess), excess)
         for last, data in fmt.level_beats(levels):
             level_lines.append((last << 64) | data)
         summary_lines.append(summary_word)
@@ -162,6 +167,67 @@ def run_case(case, rng_junk=None):
                   [len(input_lines), len(level_lines), len(summary_lines), switch], 1)
     case.events = events
     return results
+
+
+def path_even_edges(header, coefs, levels, trace):
+    """Yield the zero and k0 sums of every even edge on the chosen path."""
+    if trace["empty"]:
+        return
+    geo = model.geometry(header["size"])
+    magnitudes = [abs(level) for level in levels]
+    scaled = trace["scaled_rates"]
+    lam = header["lambda"]
+    skipped = set(trace["skipped_groups"])
+    state = magnitudes[trace["last"]] & 1
+    n = trace["last"] - 1
+    while n >= 0:
+        if n & 15 == 15 and n >> 4 in skipped:
+            n -= 16
+            continue
+        k = magnitudes[n]
+        if not k & 1:
+            pos = model.Position(coefs[geo.raster[n]], header["scale"], header["step"])
+            q = model.quantizer(state)
+            cl = sum(min(magnitudes[m], 3) for m in geo.neighbors[n])
+            flag = scaled[model.ENTRY_GROUP_CODED] if n & 15 == 15 and n >= 16 else 0
+            yield (pos.d0 + model.level_rate(scaled, lam, q, cl, 0) + flag,
+                   pos.dk0[q] + model.level_rate(scaled, lam, q, cl, pos.k0) + flag)
+        state = model.next_state(state, k & 1)
+        n -= 1
+
+
+def tally_even_edges(events, header, coefs, levels, trace):
+    emax = model.EMAX
+    for sum_zero, sum_even in path_even_edges(header, coefs, levels, trace):
+        if sum_zero >= emax and sum_even >= emax:
+            if sum_even < sum_zero:
+                count(events, "path even edges with both sums saturated, k0's below zero's")
+            else:
+                count(events, "path even edges with both sums saturated, zero's at or below k0's")
+            if sum_even == emax:
+                count(events, "path even edges with k0's sum exactly EMAX, zero's above")
+        elif sum_zero >= emax:
+            count(events, "path even edges with only zero's sum saturated")
+        elif sum_even >= emax:
+            count(events, "path even edges with only k0's sum saturated")
+
+
+def largest_winning_excess(trace):
+    """Largest amount by which a winning start or skip exceeds S(n+3, 0)."""
+    steps = trace["steps"]
+    largest = None
+    for i in range(3, len(steps)):
+        step = steps[i]
+        for t, kind in enumerate(step["winner"]):
+            if kind == model.START:
+                raw = step["start_raw"][t]
+            elif kind == model.SKIP:
+                raw = step["skip_raw"][t]
+            else:
+                continue
+            excess = raw - steps[i - 3]["tracker"]
+            largest = excess if largest is None else max(largest, excess)
+    return largest
 
 
 def tally(events, trace, note):
@@ -283,6 +349,35 @@ def directed_rates(rng):
     return fmt.rate_image(classes)
 
 
+def run_coefs(rng, size, step, layout):
+    """Coefficients of one block, a group at a time, by the letters of layout.
+
+    With the scale at 32,768 or above the base level saturates from 8,190 up, so
+    every large magnitude is reconstructed near 8190 * step:
+      c  coded cheaply near 8190 * step, while its zero-run term is EMAX
+      n  zero-run term just below EMAX and no level better than zero, so skipping pays
+      s  every edge saturated at EMAX
+      m  only the even level's sum saturated
+      z  near zero
+      x  a mix of c, s, m and zero
+    """
+    width = fmt.block_width(size)
+    large = 8190 * step
+    kinds = {
+        "c": lambda: large + rng.randint(-6, 6),
+        "n": lambda: rng.randint(8100, 8191),
+        "s": lambda: rng.randint(9000, large - 8200),
+        "m": lambda: rng.randint(4100, 8000),
+        "z": lambda: rng.randint(0, 30),
+    }
+    kinds["x"] = lambda: kinds[rng.choice("csmz")]() if rng.random() < 0.75 else 0
+    coefs = [0] * (width * width)
+    for group, kind in enumerate(layout):
+        for n in range(16 * group, 16 * group + 16):
+            coefs[raster_of(size, n)] = rng.choice((-1, 1)) * min(kinds[kind](), 32767)
+    return coefs
+
+
 def directed_case():
     rng = random.Random(0x5EED05)
     case = Case("directed", directed_rates(rng))
@@ -364,7 +459,45 @@ def directed_case():
     coefs = [clip16(rng.choice((-1, 1)) * rng.uniform(8000, 32767)) if rng.random() < 0.3 else 0
              for _ in range(256)]
     case.add(header(2, rate_class=7, step=300, scale=109, lam=4095), coefs, "full-scale rate block")
+
+    # Long runs of large coefficients coded cheaply, next to skipped and saturated groups
+    for size, step, scale, lam, rate_class, layout in (
+            (3, 4, 40000, 1200, 5, "ccccxnccsccxcncm" * 4),
+            (2, 3, 65535, 2000, 0, "mncmcxnccsxcnczx"),
+            (2, 4, 50000, 800, 5, "xcnccncsmxccnczc"),
+            (2, 4, 32768, 3000, 2, "ccxsnccmxcsnccxz"),
+            (1, 3, 65535, 1200, 5, "sncc"),
+            (1, 4, 40000, 3000, 0, "cncc"),
+            (1, 3, 32768, 1200, 2, "cnsc"),
+            (1, 4, 50000, 2000, 5, "ccnc")):
+        case.add(header(size, rate_class=rate_class, step=step, scale=scale, lam=lam),
+                 run_coefs(rng, size, step, layout), "clamp block")
+
+    # Even edges whose level sum is exactly EMAX
+    # With scale 0 every level is 1 or 2, and 4 * step + 8191 leaves k0 in quantizer 0
+    # an error of 8191, whose distortion 262,080 plus the remainder term (lambda >> 3 = 63
+    # for lambda 504 to 511) is EMAX. Class 6 has no other rate. A drawn block is kept
+    # when a level-sum threshold above EMAX would change its result.
+    kept = 0
+    while kept < 2:
+        step = rng.randint(200, 4095)
+        values = [rng.choice((-1, 1)) * rng.choice((0, step, 2 * step, 3 * step, 4 * step))
+                  for _ in range(16)]
+        values[rng.randrange(16)] = rng.choice((-1, 1)) * (4 * step + 8191)
+        coefs = [0] * 16
+        for n, value in enumerate(values):
+            coefs[raster_of(0, n)] = value
+        candidate = header(0, rate_class=6, step=step, scale=0, lam=rng.randint(504, 511))
+        if fault_changes(candidate, coefs, case.rates_a, {"even_rule": "saturated above EMAX"}):
+            case.add(candidate, coefs, "exact EMAX block")
+            kept += 1
     return case
+
+
+def fault_changes(header, coefs, rates, variant):
+    right = model.run_block(header, coefs, rates)
+    wrong = model.run_block(header, coefs, rates, variant)
+    return right[0] != wrong[0] or right[1] != wrong[1]
 
 
 DIRECTED_REQUIREMENTS = (
@@ -379,7 +512,46 @@ DIRECTED_REQUIREMENTS = (
     "saturated group block coding a path",
     "long zero run block coding a path",
     "empty-versus-path ties",
+    "clamp block coding a path",
+    "exact EMAX block coding a path",
+    "path even edges with both sums saturated, k0's below zero's",
+    "path even edges with both sums saturated, zero's at or below k0's",
+    "path even edges with k0's sum exactly EMAX, zero's above",
+    "path even edges with only zero's sum saturated",
+    "path even edges with only k0's sum saturated",
 )
+
+# Faults and the fewest directed blocks whose levels or summary each must change
+# The last four cannot change any result: a skip never exceeds its competitors by
+# 2^23, and a winning start or skip lies at most 3 * EMAX above S(n+3, 0), far
+# below K less 2^20 and beyond the reach of a one-position shift of the reference.
+DIRECTED_FAULTS = (
+    ("clamp removed", {"clamp": "off"}, 7),
+    ("skip excess taken from the group's entry cost", {"skip_reference": "entry"}, 8),
+    ("K of 2^19", {"clamp_k": 1 << 19}, 9),
+    ("even choice on the unclamped sums", {"even_rule": "unclamped"}, 8),
+    ("level sum saturated only above EMAX", {"even_rule": "saturated above EMAX"}, 2),
+    ("k0 winning a tie at EMAX", {"even_rule": "even wins saturated ties"}, 9),
+    ("zero kept where only its sum saturates", {"even_rule": "zero saturated inverted"}, 12),
+    ("k0 kept where only its sum saturates", {"even_rule": "even saturated inverted"}, 6),
+    ("skip clamp removed", {"clamp": "skips off"}, 0),
+    ("K less 2^20", {"clamp_k": model.CLAMP_K - (1 << 20)}, 0),
+    ("reference one position late", {"reference_shift": 1}, 0),
+    ("reference one position early", {"reference_shift": -1}, 0),
+)
+
+
+def directed_faults(case):
+    """Count the directed blocks whose result each fault changes."""
+    failed = False
+    for name, variant, fewest in DIRECTED_FAULTS:
+        changed = [index for index, (header, coefs, _) in enumerate(case.blocks)
+                   if fault_changes(header, coefs, case.rates_for(index), variant)]
+        print(f"    blocks changed by the fault '{name}': {len(changed)}")
+        if len(changed) < fewest:
+            print(f"FAIL directed: the fault '{name}' changes {len(changed)} blocks, fewer than {fewest}")
+            failed = True
+    return failed
 
 
 def main():
@@ -406,6 +578,8 @@ def main():
                 if not case.events.get(requirement):
                     print(f"FAIL directed: no '{requirement}' event")
                     failed = True
+            print("directed: running the model with faults")
+            failed |= directed_faults(case)
         if name == "rates_switch":
             differing = 0
             for index in range(case.switch_block, len(case.blocks)):

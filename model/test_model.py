@@ -9,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dqe_format as fmt  # noqa: E402
 import dqe_model as model  # noqa: E402
+import gen_cases  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = ("workload", "mixed", "directed", "rates_switch", "random")
@@ -470,6 +471,22 @@ def test_cases(results):
         print(f"    {name}: {len(case['blocks'])} blocks rerun and recosted")
 
 
+def test_faults(results, path=os.path.join(ROOT, "tests", "cases", "directed")):
+    """Each fault of the generator's list must change as many directed blocks as it requires."""
+    case = fmt.read_case(path)
+    for name, variant, fewest in gen_cases.DIRECTED_FAULTS:
+        if not fewest:
+            continue
+        changed = 0
+        for index, (header, coefs) in enumerate(case["blocks"]):
+            rates = fmt.rates_for_block(case, index)
+            levels, summary_word, _ = model.run_block(header, coefs, rates, variant)
+            changed += levels != case["levels"][index] or summary_word != case["summaries"][index]
+        print(f"    {name}: {changed} blocks changed")
+        results.expect(changed >= fewest, f"directed: the fault '{name}' changes {changed} blocks, "
+                                          f"fewer than {fewest}")
+
+
 # Model self-checks
 
 def test_stops(results):
@@ -510,6 +527,7 @@ def main():
         ("4x4 with class-dependent rates, lower bound and path cost",
          lambda: test_search(results, "4x4 classes", search_blocks(303, 150, 0, False), False)),
         ("case files rerun, recosted and summaries checked", lambda: test_cases(results)),
+        ("directed case against the model with faults", lambda: test_faults(results)),
     )
     for title, stage in stages:
         started = time.time()
