@@ -41,11 +41,21 @@ puts [format "die %.3f x %.3f um, notch %.3f x %.3f um" $die_right $die_top [exp
 
 # Close the notch to routing
 # Global routing cells straddle the notch's edges, so wires could stray past the
-# outline. The obstructions stand 0.1 um off the edges, clear of the pins there.
-set gap 0.1
+# outline. The obstructions stand off the edges, clear of the pins there. On the
+# coefficient pins' layer an obstruction that meets the notch's edge touches the
+# pins, which the router counts as a short and an end-of-line fault, so any such
+# obstruction is replaced by one that keeps a wider gap.
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq $pin_layer_vertical && [$box yMin] <= [ord::microns_to_dbu $notch_y]} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
-  odb::dbObstruction_create [ord::get_db_block] $layer \
+  set gap [expr {[$layer getName] eq $pin_layer_vertical ? $notch_pin_gap : $notch_gap}]
+  odb::dbObstruction_create $block $layer \
     [ord::microns_to_dbu [expr {$notch_x + $gap}]] [ord::microns_to_dbu [expr {$notch_y + $gap}]] \
     [ord::microns_to_dbu $die_right] [ord::microns_to_dbu $die_top]
 }
@@ -107,9 +117,13 @@ set lane_slots [list \
     coef_mem0 [list [expr {($notch_left + $right) / 2 + $ch / 2}] [expr {$bottom + $coef_height + $ch}] R0] \
     coef_mem1 [list [expr {($notch_left + $right) / 2 + $ch / 2}] [expr {$bottom + 2 * $coef_height + $ch + $h}] R0]] \
 ]
+# The rate tables stand off the notch's corner and apart from each other, since
+# every wire between the two arms of the L crosses their column, and over a
+# macro only M6 runs east to west.
+set rate_top [expr {$notch_bottom - $rate_corner_channel}]
 set rate_slots [dict create \
-  rate1 [list [expr {$notch_left - $w}] [expr {$notch_bottom - $coef_height - $macro_grid_y}] MY] \
-  rate0 [list [expr {$notch_left - $w}] [expr {$notch_bottom - 2 * $coef_height - $h - $macro_grid_y}] MY]]
+  rate1 [list [expr {$notch_left - $w}] [expr {$rate_top - $coef_height}] MY] \
+  rate0 [list [expr {$notch_left - $w}] [expr {$rate_top - 2 * $coef_height - $rate_channel}] MY]]
 if {$lanes > [llength $lane_slots]} {
   error "the arrangement has room for [llength $lane_slots] lanes, not $lanes"
 }

@@ -9,15 +9,21 @@ set lef_dir $platform_dir/lef
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 
 # Collect cell views by threshold flavor
-set cell_libs {}
-set cell_lefs {}
-foreach flavor [concat $threshold_flavors $driver_flavor] {
-  set groups [expr {$flavor eq $driver_flavor ? {INVBUF} : {AO INVBUF OA SIMPLE SEQ}}]
-  foreach group $groups {
-    lappend cell_libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]] 0]
+proc corner_cell_libs {corner} {
+  global threshold_flavors driver_flavor lib_dir
+  set libs {}
+  foreach flavor [concat $threshold_flavors $driver_flavor] {
+    set groups [expr {$flavor eq $driver_flavor ? {INVBUF} : {AO INVBUF OA SIMPLE SEQ}}]
+    foreach group $groups {
+      lappend libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavor}_${corner}_nldm_*.lib*]] 0]
+    }
   }
-  lappend cell_lefs $lef_dir/asap7sc7p5t_28_[flavor_tag $flavor]_1x_220121a.lef
+  return $libs
 }
+set cell_libs [corner_cell_libs $corner]
+set cell_lefs [lmap flavor [concat $threshold_flavors $driver_flavor] {
+  string cat $lef_dir/asap7sc7p5t_28_[flavor_tag $flavor]_1x_220121a.lef
+}]
 
 # Collect macro views
 set macro_libs [lmap name $macro_masters { string cat $lib_dir/$name.lib }]

@@ -8,8 +8,10 @@ set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 # Buffer the ports
 buffer_ports
 
-# Place globally by timing
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Place globally by timing and congestion
+# Without the congestion aim the elbow of the L, which every wire between its
+# two arms passes, kept a few global-route edges over capacity.
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # Repair slew, load and fanout
 # Case analysis holds scan_en, whose net reaches every scan flop, so its port is

@@ -19,6 +19,7 @@ set thread_count 8
 set top_module bistort_dqe
 set func_sdc constraints/bistort_dqe_func.sdc
 set shift_sdc constraints/bistort_dqe_shift.sdc
+set flow_sdc constraints/bistort_dqe_flow.sdc
 
 # Floorplan
 set die_width 232.0
@@ -32,6 +33,10 @@ set macro_channel 10.0
 set macro_halo 2.0
 set macro_grid_x 0.432
 set macro_grid_y 2.16
+set notch_gap 0.1
+set notch_pin_gap 0.2
+set rate_corner_channel 18.0
+set rate_channel 6.0
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -59,6 +64,11 @@ set scan_flop_map {
 }
 set scan_enable_port scan_en
 set synchronizer_registers {meta stable}
+set scan_chain_count 16
+set scan_clocks {reg_clk clk}
+set scan_band_height 2.16
+set scan_port_buffer BUFx2_ASAP7_75t_L
+set lockup_latch_cell DLLx1_ASAP7_75t_L
 
 # Placement
 set place_density 0.68
@@ -66,4 +76,20 @@ set place_seed 1
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set layer_adjustment 0.25
+set route_layer_adjustment 0.2
+set m6_adjustment 0.1
+set congestion_iterations 200
 set report_path_count 20
+
+# Clock tree and repair
+set repair_corners {SS FF}
+set cts_max_skew 25
+set cts_max_slew 40
+set clock_latency_limit 350
+set clock_spread_limit 100
+set setup_margin 5
+set hold_margin 5
+
+# Routing and fill
+set droute_iterations 64
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -147,7 +147,15 @@ def read_def(path):
                 shapes.append((layer, (px + int(x0)) / units, (py + int(y0)) / units,
                                (px + int(x1)) / units, (py + int(y1)) / units))
         pins.append({"name": match.group(1), "shapes": shapes})
-    return die, components, pins
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M).group(1)
+    for entry in section.split(";"):
+        match = re.match(r"\s*-\s+(\S+)", entry)
+        if match:
+            head = entry.split("+", 1)[0]
+            nets[match.group(1)] = [(inst.replace("\\", ""), pin)
+                                    for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+    return die, components, pins, nets
 
 
 def l_shape(die):
@@ -169,6 +177,52 @@ def overlaps(a, b):
 
 def area(box):
     return max(0.0, box[2] - box[0]) * max(0.0, box[3] - box[1])
+
+
+def trace_chains(components, nets, count):
+    """Flops of each scan chain, followed from scan_in[i] through buffers and lockup latches to scan_out[i]."""
+    masters = {component["name"]: component["master"] for component in components}
+    net_of = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            net_of[connection] = net
+    chains = []
+    for chain in range(count):
+        flops = []
+        latches = 0
+        net = net_of.get(("PIN", f"scan_in[{chain}]"))
+        ended = False
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            following = []
+            pending = [net]
+            while pending:
+                current = pending.pop()
+                for inst, pin in nets.get(current, []):
+                    master = masters.get(inst, "")
+                    if inst == "PIN" and pin == f"scan_out[{chain}]":
+                        following.append(("out", None))
+                    elif master.startswith("SDF") and pin == "SI":
+                        following.append(("flop", inst))
+                    elif master.startswith("DLL") and pin == "D":
+                        following.append(("latch", inst))
+                    elif master.startswith("BUF") and pin == "A":
+                        pending.append(net_of.get((inst, "Y")))
+            if len(following) != 1:
+                break
+            kind, inst = following[0]
+            if kind == "out":
+                ended = True
+                break
+            if kind == "flop":
+                flops.append(inst)
+                net = net_of.get((inst, "QN"))
+            else:
+                latches += 1
+                net = net_of.get((inst, "Q"))
+        chains.append({"flops": flops, "latches": latches, "ended": ended})
+    return chains
 
 
 class Report:
@@ -197,7 +251,7 @@ def main():
     print(f"reading {len(lefs)} LEF files", flush=True)
     macros = read_lef_macros(lefs)
     print(f"reading {args.def_file}", flush=True)
-    die, components, pins = read_def(args.def_file)
+    die, components, pins, nets = read_def(args.def_file)
     report = Report()
 
     # Outline
@@ -308,6 +362,23 @@ def main():
                      f"{name} {layers} within {allowed[0]} to {allowed[-1]}")
     pin_layers = {s[0] for pin in pins for s in pin["shapes"]}
     report.check("routing layers", pin_layers <= set(allowed), f"signal pins on {sorted(pin_layers)}")
+
+    # Scan chains
+    count = int(settings.number("scan_chain_count"))
+    print(f"tracing {count} scan chains", flush=True)
+    chains = trace_chains(components, nets, count)
+    open_chains = [index for index, chain in enumerate(chains) if not chain["ended"]]
+    report.check("scan chains", not open_chains,
+                 f"{count - len(open_chains)} of {count} chains reach their scan output; open {open_chains}")
+    lengths = [len(chain["flops"]) for chain in chains]
+    report.check("scan balance", max(lengths) - min(lengths) <= 1,
+                 f"lengths {min(lengths)} to {max(lengths)}, "
+                 f"{sum(chain['latches'] for chain in chains)} lockup latches")
+    scan_flops = {component["name"] for component in components if component["master"].startswith("SDF")}
+    chained = [flop for chain in chains for flop in chain["flops"]]
+    report.check("scan cover", len(chained) == len(set(chained)) and set(chained) == scan_flops,
+                 f"{len(set(chained))} of {len(scan_flops)} scan flops on a chain, "
+                 f"{len(chained) - len(set(chained))} on two")
 
     if report.failed:
         print(f"floorplan check failed: {', '.join(sorted(set(report.failed)))}")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""The floorplan check must catch a macro in the notch, a pin on the wrong edge and a macro turned away."""
+"""The floorplan check must catch a macro in the notch, a pin on the wrong edge, a macro turned away and a cut scan chain."""
 
 import argparse
 import pathlib
@@ -44,10 +44,21 @@ def macro_turned_away(text):
     return pattern.sub(lambda m: m.group(1) + ("FN" if m.group(2) == "N" else "N"), text, count=1)
 
 
+def chain_cut(text):
+    """Take the scan input pin of one flop off its chain, which leaves the chain open."""
+    pattern = re.compile(r"^(\s*- \S+ \(.*?)( \( \S+ SI \))", re.M)
+    matches = list(pattern.finditer(text))
+    if not matches:
+        return text
+    match = matches[len(matches) // 2]
+    return text[:match.start(2)] + text[match.end(2):]
+
+
 CASES = [
     ("macro in the notch", macro_into_notch, "notch"),
     ("pin off its edge", pin_off_edge, "pins"),
     ("macro turned away", macro_turned_away, "macro pins"),
+    ("scan chain cut", chain_cut, "scan chains"),
 ]
 
 
