@@ -21,4 +21,7 @@ foreach net [$block getNets] {
   }
 }
 
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+# Draw about 800 pixels across
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [expr {max([$die dx], [$die dy])}]]
+save_image -resolution [expr {$width / 800.0}] $::env(PICTURE_PNG)
