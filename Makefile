@@ -10,10 +10,18 @@ export FLOW_BUILD := $(BUILD)
 STAMP := python3 scripts/stamp.py
 SETTINGS := flow/settings.tcl flow/libraries.tcl flow/rc.tcl
 LAYOUT_COMMON := $(SETTINGS) flow/common.tcl constraints/bistort_dqe_func.sdc
+LAYOUT_LATE := $(LAYOUT_COMMON) constraints/bistort_dqe_flow.sdc $(LAYOUT_HOOKS)
+LAYOUT_TEXT := --text "$(LAYOUT)" --text "$(LAYOUT_VERSION)"
+CONFIG := signoff/$(TOP).toml
 
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
+SCAN_DIR := $(BUILD)/scan
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+VIEWS_DIR := $(BUILD)/views
 
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/1_floorplan.odb
@@ -21,17 +29,37 @@ SCAN_DB := $(FLOORPLAN_DIR)/2_scan.odb
 GRID_DB := $(FLOORPLAN_DIR)/3_grid.odb
 PLACE_DB := $(PLACE_DIR)/4_place.odb
 PLACE_DEF := $(PLACE_DIR)/4_place.def
-PICTURE_DEF ?= $(PLACE_DEF)
+STITCH_DB := $(SCAN_DIR)/5_stitch.odb
+STITCH_DEF := $(SCAN_DIR)/5_stitch.def
+CTS_DB := $(CTS_DIR)/6_cts.odb
+GLOBAL_DB := $(ROUTE_DIR)/7_global.odb
+ROUTE_DB := $(ROUTE_DIR)/8_route.odb
+FINAL_DB := $(FINAL_DIR)/9_final.odb
+FINAL_DEF := $(FINAL_DIR)/9_final.def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_FF.lib
+PICTURE_DEF ?= $(FINAL_DEF)
 PICTURE_PNG ?= doc/layout.png
 
-.PHONY: all synth floorplan place picture check_floorplan test_check_floorplan clean FORCE
+# Layout checks of a routed stage, with the slack that signoff/pending excuses
+ROUTE_CHECK := python3 scripts/check_route.py --pending signoff/pending --name $(TOP) --log $(ROUTE_DIR)/8_route.log
+
+.PHONY: all synth floorplan place scan cts groute route finish gds views picture \
+	check_floorplan test_check_floorplan clock_tree loop_slack ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: finish
 
 synth: $(NETLIST)
 floorplan: $(GRID_DB)
 place: $(PLACE_DB)
+scan: $(STITCH_DB)
+cts: $(CTS_DB)
+groute: $(GLOBAL_DB)
+route: $(ROUTE_DB)
+finish: $(FINAL_GDS)
+gds: $(FINAL_GDS)
+views: $(VIEWS)
 
 # Synthesis
 $(SYNTH_DIR)/inputs.stamp: FORCE
@@ -44,43 +72,123 @@ $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 
 # Floorplan, scan swap and power grid
 $(FLOORPLAN_DIR)/floorplan.stamp: $(NETLIST) FORCE
-	@$(STAMP) $@ --text "$(LAYOUT)" --text "$(LAYOUT_VERSION)" flow/floorplan.tcl $(LAYOUT_COMMON) $(NETLIST)
+	@$(STAMP) $@ $(LAYOUT_TEXT) flow/floorplan.tcl $(LAYOUT_COMMON) $(NETLIST)
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/floorplan.stamp
 	$(LAYOUT) flow/floorplan.tcl > $(FLOORPLAN_DIR)/1_floorplan.log 2>&1 || (tail -20 $(FLOORPLAN_DIR)/1_floorplan.log; exit 1)
 
 $(FLOORPLAN_DIR)/scan.stamp: $(FLOORPLAN_DB) FORCE
-	@$(STAMP) $@ --text "$(LAYOUT)" --text "$(LAYOUT_VERSION)" flow/scan_swap.tcl $(LAYOUT_COMMON) $(FLOORPLAN_DB)
+	@$(STAMP) $@ $(LAYOUT_TEXT) flow/scan_swap.tcl $(LAYOUT_COMMON) $(FLOORPLAN_DB)
 
 $(SCAN_DB): $(FLOORPLAN_DIR)/scan.stamp
 	$(LAYOUT) flow/scan_swap.tcl > $(FLOORPLAN_DIR)/2_scan.log 2>&1 || (tail -20 $(FLOORPLAN_DIR)/2_scan.log; exit 1)
 	@grep -h "^swapped" $(FLOORPLAN_DIR)/2_scan.log
 
 $(FLOORPLAN_DIR)/grid.stamp: $(SCAN_DB) FORCE
-	@$(STAMP) $@ --text "$(LAYOUT)" --text "$(LAYOUT_VERSION)" flow/pdn.tcl $(LAYOUT_COMMON) $(SCAN_DB)
+	@$(STAMP) $@ $(LAYOUT_TEXT) flow/pdn.tcl $(LAYOUT_COMMON) $(SCAN_DB)
 
 $(GRID_DB): $(FLOORPLAN_DIR)/grid.stamp
 	$(LAYOUT) flow/pdn.tcl > $(FLOORPLAN_DIR)/3_grid.log 2>&1 || (tail -20 $(FLOORPLAN_DIR)/3_grid.log; exit 1)
 
 # Placement
 $(PLACE_DIR)/inputs.stamp: $(GRID_DB) FORCE
-	@$(STAMP) $@ --text "$(LAYOUT)" --text "$(LAYOUT_VERSION)" flow/place.tcl $(LAYOUT_COMMON) $(GRID_DB)
+	@$(STAMP) $@ $(LAYOUT_TEXT) flow/place.tcl $(LAYOUT_COMMON) $(GRID_DB)
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.stamp
 	$(LAYOUT) flow/place.tcl > $(PLACE_DIR)/4_place.log 2>&1 || (tail -20 $(PLACE_DIR)/4_place.log; exit 1)
 	@cat $(PLACE_DIR)/summary.txt
 
+# Scan chains
+$(SCAN_DIR)/inputs.stamp: $(PLACE_DB) FORCE
+	@$(STAMP) $@ $(LAYOUT_TEXT) flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_HOOKS) $(PLACE_DB)
+
+$(STITCH_DB): $(SCAN_DIR)/inputs.stamp
+	$(LAYOUT) flow/scan_stitch.tcl > $(SCAN_DIR)/5_stitch.log 2>&1 || (tail -20 $(SCAN_DIR)/5_stitch.log; exit 1)
+	@grep -h "^stitched" $(SCAN_DIR)/5_stitch.log
+
+# Clock tree and repair
+$(CTS_DIR)/inputs.stamp: $(STITCH_DB) FORCE
+	@$(STAMP) $@ $(LAYOUT_TEXT) flow/cts.tcl $(LAYOUT_LATE) $(STITCH_DB)
+
+$(CTS_DB): $(CTS_DIR)/inputs.stamp
+	$(LAYOUT) flow/cts.tcl > $(CTS_DIR)/6_cts.log 2>&1 || (tail -20 $(CTS_DIR)/6_cts.log; exit 1)
+	@cat $(CTS_DIR)/summary.txt
+
+# Global route, judged before the detailed route starts
+$(ROUTE_DIR)/global.stamp: $(CTS_DB) FORCE
+	@$(STAMP) $@ $(LAYOUT_TEXT) flow/global_route.tcl $(LAYOUT_LATE) $(CTS_DB)
+
+$(GLOBAL_DB): $(ROUTE_DIR)/global.stamp
+	$(LAYOUT) flow/global_route.tcl > $(ROUTE_DIR)/7_global.log 2>&1 || (tail -20 $(ROUTE_DIR)/7_global.log; exit 1)
+	@cat $(ROUTE_DIR)/global/summary.txt
+
+# Detailed route
+$(ROUTE_DIR)/detail.stamp: $(GLOBAL_DB) FORCE
+	@$(STAMP) $@ $(LAYOUT_TEXT) flow/detail_route.tcl $(LAYOUT_LATE) $(GLOBAL_DB)
+
+$(ROUTE_DB): $(ROUTE_DIR)/detail.stamp
+	python3 scripts/check_global_route.py $(ROUTE_DIR)/global --setup-floor -18 --hold-floor -10 --settings flow/settings.tcl
+	$(LAYOUT) flow/detail_route.tcl > $(ROUTE_DIR)/8_route.log 2>&1 || (tail -20 $(ROUTE_DIR)/8_route.log; exit 1)
+	@cat $(ROUTE_DIR)/detail/summary.txt
+
+# Fill, final DEF and netlist, and the GDS with the cells' layouts
+$(FINAL_DIR)/inputs.stamp: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(LAYOUT_TEXT) flow/finish.tcl $(LAYOUT_LATE) $(ROUTE_DB)
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.stamp
+	$(LAYOUT) flow/finish.tcl > $(FINAL_DIR)/9_final.log 2>&1 || (tail -20 $(FINAL_DIR)/9_final.log; exit 1)
+	@cat $(FINAL_DIR)/summary.txt
+
+$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+	klayout -zz -rd def_file=$(FINAL_DEF) -rd gds_file=$@ -r flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; exit 1)
+	@tail -1 $(FINAL_DIR)/gds.log
+
+# Views of the block, each timing view in a run of its own
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=SS VIEW_PARTS=abstract $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_abstract.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_abstract.log; exit 1)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).lef flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$* VIEW_PARTS=timing $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
+
 # Picture
-picture: $(PLACE_DB)
+picture: $(FINAL_DB)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; exit 1)
 	@echo "wrote $(PICTURE_PNG)"
 
-# Floorplan checks
-check_floorplan: $(PLACE_DB)
-	python3 scripts/check_floorplan.py $(PLACE_DEF) flow/settings.tcl
+# Floorplan and scan checks
+check_floorplan: $(STITCH_DB)
+	python3 scripts/check_floorplan.py $(STITCH_DEF) flow/settings.tcl
 
-test_check_floorplan: $(PLACE_DB)
-	python3 tests/test_check_floorplan.py $(PLACE_DEF) flow/settings.tcl $(BUILD)/check_floorplan
+test_check_floorplan: $(STITCH_DB)
+	python3 tests/test_check_floorplan.py $(STITCH_DEF) flow/settings.tcl $(BUILD)/check_floorplan
+
+# Clock tree and loop slack on the routed layout
+clock_tree: $(ROUTE_DB)
+	$(LAYOUT) scripts/report_clock_tree.tcl > $(ROUTE_DIR)/clock_tree.log 2>&1; status=$$?; \
+	  grep -h "^\(PASS\|FAIL\|clock\)" $(ROUTE_DIR)/clock_tree.log; exit $$status
+
+loop_slack: $(ROUTE_DB)
+	$(LAYOUT) scripts/report_loop_slack.tcl > $(ROUTE_DIR)/loop_slack.log 2>&1; status=$$?; \
+	  grep -h "^\(PASS\|FAIL\|lane\)" $(ROUTE_DIR)/loop_slack.log; exit $$status
+
+# Checks of every landing
+ci:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+	$(MAKE) route
+	$(ROUTE_CHECK) $(ROUTE_DIR)/detail
+	$(MAKE) check_floorplan
+	signoff run $(CONFIG) --early $(STITCH_DEF) --out $(BUILD)/signoff_early
+
+# Everything from a clean checkout, then the whole sign-off
+signoff:
+	$(MAKE) clean
+	$(MAKE) finish views
+	$(ROUTE_CHECK) $(ROUTE_DIR)/detail
+	$(MAKE) check_floorplan clock_tree loop_slack
+	signoff run $(CONFIG) --out $(BUILD)/signoff
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/check_floorplan $(BUILD)/picture.log
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(SCAN_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) \
+	  $(BUILD)/check_floorplan $(BUILD)/picture.log

@@ -33,7 +33,8 @@ set reg_clk_at [at_mean_arrival reg_clk]
 set shift_share [expr {0.45 * $shift_period}]
 
 # Ports on clk
-set clk_in [get_ports {coef_valid coef_head coef_data[*] lvl_ready sum_ready rst_n scan_en scan_in[*]}]
+set clk_in [get_ports {coef_valid coef_head coef_data[*] lvl_ready sum_ready rst_n scan_en scan_in[15] scan_in[14] scan_in[13]
+  scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set clk_out [get_ports {coef_ready lvl_valid lvl_last lvl_data[*] sum_valid sum_data[*] scan_out[*]}]
 set_input_delay {*}$clk_at -max $shift_share $clk_in
 set_input_delay {*}$clk_at -min 0 $clk_in
@@ -41,7 +42,8 @@ set_output_delay {*}$clk_at -max $shift_share $clk_out
 set_output_delay {*}$clk_at -min 0 $clk_out
 
 # Ports on reg_clk
-set reg_in [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+# Chain 0 starts with the reg_clk flops, so its scan input counts from reg_clk.
+set reg_in [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[0]}]
 set reg_out [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$reg_clk_at -max $shift_share $reg_in
 set_input_delay {*}$reg_clk_at -min 0 $reg_in
