@@ -34,6 +34,7 @@ STITCH_DEF := $(SCAN_DIR)/5_stitch.def
 CTS_DB := $(CTS_DIR)/6_cts.odb
 GLOBAL_DB := $(ROUTE_DIR)/7_global.odb
 ROUTE_DB := $(ROUTE_DIR)/8_route.odb
+ROUTE_DEF := $(ROUTE_DIR)/8_route.def
 FINAL_DB := $(FINAL_DIR)/9_final.odb
 FINAL_DEF := $(FINAL_DIR)/9_final.def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
@@ -158,6 +159,8 @@ picture: $(FINAL_DB)
 	@echo "wrote $(PICTURE_PNG)"
 
 # Floorplan and scan checks
+# ci and signoff check the routed DEF as well, since repair may put buffers and
+# inverters into the chains.
 check_floorplan: $(STITCH_DB)
 	python3 scripts/check_floorplan.py $(STITCH_DEF) flow/settings.tcl
 
@@ -179,6 +182,7 @@ ci:
 	$(MAKE) route
 	$(ROUTE_CHECK) $(ROUTE_DIR)/detail
 	$(MAKE) check_floorplan
+	python3 scripts/check_floorplan.py $(ROUTE_DEF) flow/settings.tcl
 	signoff run $(CONFIG) --early $(STITCH_DEF) --out $(BUILD)/signoff_early
 
 # Everything from a clean checkout, then the whole sign-off
@@ -187,6 +191,7 @@ signoff:
 	$(MAKE) finish views
 	$(ROUTE_CHECK) $(ROUTE_DIR)/detail
 	$(MAKE) check_floorplan clock_tree loop_slack
+	python3 scripts/check_floorplan.py $(ROUTE_DEF) flow/settings.tcl
 	signoff run $(CONFIG) --out $(BUILD)/signoff
 
 clean:

@@ -180,7 +180,7 @@ def area(box):
 
 
 def trace_chains(components, nets, count):
-    """Flops of each scan chain, followed from scan_in[i] through buffers and lockup latches to scan_out[i]."""
+    """Flops of each scan chain, followed from scan_in[i] through buffers, inverters and lockup latches to scan_out[i]."""
     masters = {component["name"]: component["master"] for component in components}
     net_of = {}
     for net, connections in nets.items():
@@ -207,7 +207,7 @@ def trace_chains(components, nets, count):
                         following.append(("flop", inst))
                     elif master.startswith("DLL") and pin == "D":
                         following.append(("latch", inst))
-                    elif master.startswith("BUF") and pin == "A":
+                    elif master.startswith(("BUF", "INV")) and pin == "A":
                         pending.append(net_of.get((inst, "Y")))
             if len(following) != 1:
                 break
