@@ -50,3 +50,31 @@ EQ_WORK ?= $(CHECK_BUILD)/eqcheck
 
 eqcheck:
 	$(CHECK_ROOT)/tools/eqcheck.sh $(EQ_NETLIST) $(EQ_STAGES) $(EQ_WORK) $(EQ_RTL_LIST)
+
+# Scan shift of the routed netlist through every chain
+# Cell copies are renamed as for xprop-netlist, and the tap cells get an empty
+# model the same way.
+SCAN_BUILD ?= $(CHECK_BUILD)/scan
+SCAN_NETLIST ?= $(CHECK_ROOT)/build/final/bistort_dqe.v
+SCAN_REPORT ?= $(CHECK_ROOT)/build/scan/chains.rpt
+SCAN_THREADS ?= 4
+SCAN_OPTIONS = --top scan_shift_tb --timescale 1ns/1ps --seed 1 --threads $(SCAN_THREADS)
+
+.PHONY: scan-shift
+
+scan-shift:
+	mkdir -p $(SCAN_BUILD)/cells
+	for group in $(KIT_CELL_GROUPS); do \
+	  for suffix in L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$suffix/g" $(KIT_CELL_DIR)/asap7sc7p5t_$$group.v \
+	      > $(SCAN_BUILD)/cells/$${group}_$$suffix.v; \
+	  done; \
+	done
+	sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" $(KIT_CELL_DIR)/empty.v > $(SCAN_BUILD)/cells/physical_L.v
+	cd $(CHECK_ROOT) && python3 tests/scan/scan_chains.py $(SCAN_REPORT) $(SCAN_NETLIST) $(SCAN_BUILD)/lengths.f
+	cd $(CHECK_ROOT) && { poppy sim $(SCAN_OPTIONS) -nospecify --cache $(SCAN_BUILD)/cache \
+	  $(foreach group,$(KIT_CELL_GROUPS),$(foreach suffix,L SL,-v $(SCAN_BUILD)/cells/$(group)_$(suffix).v)) \
+	  -v $(SCAN_BUILD)/cells/physical_L.v -v tests/models/fakeram_256x64.v -v tests/models/fakeram_256x128.v \
+	  -f $(SCAN_BUILD)/lengths.f $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv; \
+	  echo $$? > $(SCAN_BUILD)/status; } 2>&1 | tee $(SCAN_BUILD)/scan_shift.log
+	grep -q "^SCAN PASS" $(SCAN_BUILD)/scan_shift.log && exit $$(cat $(SCAN_BUILD)/status)
