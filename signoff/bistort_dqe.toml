@@ -1,4 +1,4 @@
-include = "signoff/bistort_dqe.limits.toml"
+include = ["signoff/bistort_dqe.limits.toml", "signoff/bistort_dqe.layout.toml"]
 design = "design.json"
 
 # overwrite models of the kit's memories
