@@ -50,7 +50,8 @@ set_output_delay {*}$clk_at -min 0 $result_out
 
 # Reset and scan ports (clk)
 set clk_share [expr {0.45 * $clk_period}]
-set core_in [get_ports {rst_n scan_en scan_in[*]}]
+set core_in [get_ports {rst_n scan_en scan_in[15] scan_in[14] scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9]
+  scan_in[8] scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
 set core_out [get_ports {scan_out[*]}]
 set_input_delay {*}$clk_at -max $clk_share $core_in
 set_input_delay {*}$clk_at -min 0 $core_in
@@ -58,8 +59,9 @@ set_output_delay {*}$clk_at -max $clk_share $core_out
 set_output_delay {*}$clk_at -min 0 $core_out
 
 # Register port (reg_clk)
+# Chain 0 starts with the reg_clk flops, so its scan input counts from reg_clk.
 set reg_clk_share [expr {0.45 * $reg_clk_period}]
-set reg_in [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set reg_in [get_ports {reg_rst_n reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[0]}]
 set reg_out [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay {*}$reg_clk_at -max $reg_clk_share $reg_in
 set_input_delay {*}$reg_clk_at -min 0 $reg_in

@@ -112,6 +112,7 @@ proc add_cell {master_name name x y} {
   set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
+  lappend ::added_cells $inst
   return $inst
 }
 
@@ -142,6 +143,7 @@ proc free_port {bterm} {
 }
 
 # Stitch each chain from its input port to its output port
+set added_cells {}
 set lockup_latches 0
 set report [open $scan_dir/chains.rpt w]
 puts $report [format "%-6s %6s %-16s %-s" chain length clocks "first flop / last flop"]
@@ -197,6 +199,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 close $report
 puts "stitched $flop_count flops into $scan_chain_count chains with $lockup_latches lockup latches"
+
+# Keep the port buffers and the lockup latch through repair
+# Repair removed port buffers that it found useless for timing, which left scan
+# inputs wired straight to a flop.
+foreach inst $added_cells {
+  $inst setDoNotTouch 1
+}
 
 # Buffer scan enable and the new wires, then legalize
 # The layout constraints leave scan enable free, so repair builds its tree like
