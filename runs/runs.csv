@@ -1,0 +1,17 @@
+run,commit,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cells,area um2,note
+synth_four_lanes_first,584c674,synthesis,,,,,,213974,43772,"Four lanes gave about 53,000 cells a lane, so LANES was set to 2."
+synth_four_lanes_flow,584c674,synthesis,,,,,,273580,,"The flow's synthesis at four lanes, with every register kept, confirmed two lanes."
+place_two_lanes_first,cf9eee8,placement,17.9,0.0,,,,108826,,"119,698 placed instances on the 232 um L. Ideal clocks."
+groute_rate_column,before cbcabae,global route,23.9,0.0,-0.6,318,,130299,26312,Rate tables stacked at the notch's corner. Edges over M6's reserve above the column.
+groute_rate_apart,before cbcabae,global route,14.8,0.0,5.2,484,,,,"Tables 10 um off the corner and 8 um apart. Crowding moved, not cured."
+groute_m6_reserve,before cbcabae,global route,16.8,0.0,2.1,9,,,,10% of M6 held back in place of 25%. Kept.
+groute_reserve_20,before cbcabae,global route,15.2,0.0,0.2,2,,,,20% held back on M2 to M7.
+groute_reserve_15,before cbcabae,global route,29.0,0.0,0.1,3,,,,15% held back. Not kept.
+groute_corner_18,before cbcabae,global route,13.7,0.0,5.3,3,,,,Tables 18 um off the corner and 6 um apart. Kept.
+groute_density_060,before cbcabae,global route,13.2,0.0,6.4,48,,,,Placement density 0.60 spread cells into the elbow. Not kept.
+groute_routability,before cbcabae,global route,17.3,0.0,4.2,0 (5 in reserve),,,,Placement aimed at congestion too. Kept. Overflow now counted against the real tracks.
+route_first,before cbcabae,detailed route,16.1,0.0,5.1,0 (5 in reserve),262,125100,25794,All markers where the coefficient pins meet M5's notch obstruction. 68 supply pins on no net.
+route_first_clean,8015fc8,GDS and views,33.6,0.0,5.1,0 (6 in reserve),0,125721,25823,"FF setup +231.2 ps, SS hold +18.9 ps. Antenna 0. Sign-off run found scan_in[0] unbuffered."
+signoff_slack_first,8015fc8,sign-off slack and electrical,38.9,,-3.8,,,,,Shift hold from scan_in[0] at FF and a removed port buffer. 34 of 36 slack items passed.
+route_clean,f26393c,GDS and views,28.6,0.0,4.7,0 (7 in reserve),0,125390,25783,"FF setup +236.1 ps, SS hold +16.4 ps. Antenna 0. 16 chains of 1,323 and 1,324 flops."
+signoff_slack_clean,f26393c,sign-off slack and electrical,34.8,,4.9,,,,,"All 36 slack and 13 electrical items passed, func and shift at SS, TT and FF."
