@@ -178,12 +178,13 @@ loop_slack: $(ROUTE_DB)
 
 # Checks of every landing
 ci:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 	$(MAKE) route
 	$(ROUTE_CHECK) $(ROUTE_DIR)/detail
 	$(MAKE) check_floorplan
 	python3 scripts/check_floorplan.py $(ROUTE_DEF) flow/settings.tcl
 	signoff run $(CONFIG) --early $(STITCH_DEF) --out $(BUILD)/signoff_early
+	$(MAKE) own_checks
 
 # Everything from a clean checkout, then the whole sign-off
 signoff:
@@ -192,8 +193,25 @@ signoff:
 	$(ROUTE_CHECK) $(ROUTE_DIR)/detail
 	$(MAKE) check_floorplan clock_tree loop_slack
 	python3 scripts/check_floorplan.py $(ROUTE_DEF) flow/settings.tcl
+	$(MAKE) own_checks
 	signoff run $(CONFIG) --out $(BUILD)/signoff
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(SCAN_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) \
 	  $(BUILD)/check_floorplan $(BUILD)/picture.log
+
+# Project checks on the final netlist
+.PHONY: own_checks check_vt_mix
+
+own_checks: $(FINAL_GDS)
+	$(MAKE) xprop
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(abspath $(FINAL_DIR)/$(TOP).v)
+	$(MAKE) eqcheck EQ_NETLIST=$(abspath $(FINAL_DIR)/$(TOP).v)
+	$(MAKE) scan-shift
+	$(MAKE) check_vt_mix
+
+check_vt_mix: $(FINAL_GDS)
+	python3 scripts/check_vt_mix.py $(FINAL_DIR)/$(TOP).v
+
+# Kept last, so that the build's default goal stays first
+include tools/checks.mk
