@@ -15,3 +15,4 @@ route_first_clean,8015fc8,GDS and views,33.6,0.0,5.1,0 (6 in reserve),0,125721,2
 signoff_slack_first,8015fc8,sign-off slack and electrical,38.9,,-3.8,,,,,Shift hold from scan_in[0] at FF and a removed port buffer. 34 of 36 slack items passed.
 route_clean,f26393c,GDS and views,28.6,0.0,4.7,0 (7 in reserve),0,125390,25783,"FF setup +236.1 ps, SS hold +16.4 ps. Antenna 0. 16 chains of 1,323 and 1,324 flops."
 signoff_slack_clean,f26393c,sign-off slack and electrical,34.8,,4.9,,,,,"All 36 slack and 13 electrical items passed, func and shift at SS, TT and FF."
+signoff_first_whole,f26393c,whole sign-off,34.8,0.0,4.9,,7,104721,25620,"SIGNOFF FAIL: crossings (fixed in the configuration), IR drop 9.0%/9.6%, 7 M5 spacing markers at the coef pins, no record row."
