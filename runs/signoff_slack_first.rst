@@ -1,8 +1,9 @@
 First sign-off slack and electrical run
 =======================================
 
-``signoff run --only slack,electrical`` ran on the routed layout of record
-``route_clean`` as first built (commit 8015fc8), with a copy of the main
+``signoff run --only slack,electrical`` ran on the first clean routed layout
+(row ``route_first_clean``, commit 8015fc8: no router violation, setup +33.6 ps
+at SS, hold +5.1 ps at FF by the flow's own extraction), with a copy of the main
 configuration that includes the layout configuration.
 
 Lines from its summary::
