@@ -545,10 +545,23 @@ Floorplan
 ---------
 
 The outline is an L: a rectilinear die with the north-east quarter of its bounding
-box cut away for the abutting forward transform block. The first estimate of
-12,636 um2 of macros and about 23,000 um2 of cells at 62% utilization gives a
-bounding box of about 290 x 290 um. The first synthesis replaces these numbers,
-and the outline is fixed at RTL freeze.
+box cut away for the abutting forward transform block. It was sized from the first
+two-lane synthesis (about 16,000 um2 of cells and 7,022 um2 of macros) and is fixed
+at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bounding box
+     - 231.984 x 231.930 um
+   * - Notch (north-east)
+     - 115.992 x 116.100 um, from (115.992, 115.830) to the box's corner
+   * - L-shaped core
+     - 39,340 um2
+   * - Utilization after routing (cells, taps and macros over the L-shaped core)
+     - 65.5%
 
 .. list-table::
    :header-rows: 1

@@ -19,6 +19,14 @@ north-east, and the eight SRAM macros standing on the south edge.
 static IR drop and on seven M5 spacing markers at the coefficient pins, both
 listed in `signoff/pending`. Every other check of the run passed.
 
+## RTL freeze
+
+The RTL is frozen at this commit. After freeze an RTL change needs a reason from a
+report, a review or a failing test. The outline is fixed with it: a bounding box of
+231.984 x 231.930 um, a notch of 115.992 x 116.100 um in the north-east corner, an
+L-shaped core of 39,340 um2, and 65.5% utilization of that core after routing
+(`make check_floorplan`). The open misses are in the layout, not in the RTL.
+
 ## Targets and results
 
 Figures come from the whole sign-off run on the layout of commit f26393c
