@@ -40,7 +40,7 @@ the reference model's checks, and the run records in ``runs/``.
      - high
      - A parity compare after the rate mux made the template-to-rate path about 1,200 ps at SS against 882 ps.
      - The F stages compute the best edge cost per quantizer, class and parity. The loop keeps the class index, a 16:1 mux and the select, with no adder or compare after the mux.
-     - The placed timing at SS in the trial-placement run record, which lists the loop paths.
+     - The ACS loop slack report at SS and FF on the routed design (``make loop_slack``): +73.7 ps ACS path and +38.8 ps template-to-rate path at SS (``runs/route_clean.rst``).
    * - DR-6
      - medium
      - A 32x32 summary with 64 group flags, last position, cost and tag needs 99 bits on a 64-bit port.
@@ -60,7 +60,7 @@ the reference model's checks, and the run records in ``runs/``.
      - medium
      - A clock gate closed during reset keeps its flops from seeing the synchronous reset.
      - Each domain's reset-close signal is ORed into every gate enable, one cycle before the logic reset.
-     - The four-state reset simulation (a later milestone) and the reset runs.
+     - The four-state reset simulation on the RTL and the final netlist (``make xprop``, ``make xprop-netlist``) and the reset runs.
    * - DR-10
      - low
      - Scale, step and square multiplies in series need about 2.9 ns at SS.
@@ -95,7 +95,7 @@ the reference model's checks, and the run records in ``runs/``.
      - medium
      - Rate-table writes made while a block is accepted but not yet loaded change that block's rates, or mix old and new.
      - A table access waits while any accepted block awaits or undergoes its rate load, no header is accepted while it waits, and the loader has the memory. STATUS shows ``rate_busy``.
-     - ``+test=regs`` with the rates-switch case, whose expected output assumes exactly this rule.
+     - ``+test=regs`` with the rates-switch case, whose expected output assumes exactly this rule, and the unit bench of the register units (``tests/unit/units_tb.sv``).
    * - B-1
      - medium
      - Found in the derivation of the bounds: with 20-bit candidate costs the start and skip drops make the compare window exceed 2^23.
