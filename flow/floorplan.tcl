@@ -234,6 +234,44 @@ set coef_ports [concat coef_valid coef_head coef_ready [bus coef_data 128]]
 set middle [expr {($notch_x + $die_right) / 2}]
 place_pin_row $coef_ports $pin_layer_vertical notch [expr {$middle - $pin_span_coef / 2}] [expr {$middle + $pin_span_coef / 2}]
 
+# Fence the notch's south-facing edge between the coefficient pins
+# The rule checker takes the cut-away quarter for one wide obstruction, so any M5
+# shape within 0.072 um below the edge breaks the wide spacing rule, while the
+# router sees only its own obstructions. Blockages in a thin band under the edge,
+# clear of every pin, keep the router's vias and line ends away from it.
+set pin_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
+set edge_y [ord::microns_to_dbu $notch_y]
+set band_y [ord::microns_to_dbu [expr {$notch_y - $notch_edge_band}]]
+set clearance [ord::microns_to_dbu $notch_pin_clearance]
+set spans {}
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box getTechLayer] eq $pin_layer && abs([$box yMax] - $edge_y) <= 1} {
+        lappend spans [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+      }
+    }
+  }
+}
+if {[llength $spans] != [llength $coef_ports]} {
+  error "[llength $spans] pins meet the notch edge, not [llength $coef_ports]"
+}
+set free_x [ord::microns_to_dbu $notch_x]
+set fences 0
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span span_left span_right
+  if {$span_left > $free_x} {
+    odb::dbObstruction_create $block $pin_layer $free_x $band_y $span_left $edge_y
+    incr fences
+  }
+  set free_x [expr {max($free_x, $span_right)}]
+}
+if {$free_x < [ord::microns_to_dbu $die_right]} {
+  odb::dbObstruction_create $block $pin_layer $free_x $band_y [ord::microns_to_dbu $die_right] $edge_y
+  incr fences
+}
+puts "fenced the notch edge with $fences blockages around [llength $spans] pins"
+
 # Place level and summary pins on the west edge at the elbow
 set result_ports [concat lvl_valid lvl_ready lvl_last [bus lvl_data 64] sum_valid sum_ready [bus sum_data 64]]
 place_pin_row $result_ports $pin_layer_horizontal west [expr {$notch_y - $pin_span_result / 2}] [expr {$notch_y + $pin_span_result / 2}]

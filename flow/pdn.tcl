@@ -11,7 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Make the core grid
 # M1 and M2 follow the rails, M5 and M6 carry the standard grid, M7 is strapped
-# sparsely since it also routes signals, and M8 and M9 carry power alone.
+# at twice their pitch since it also routes signals, and M8 and M9 carry power
+# alone, as wide as the rules allow.
 define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins

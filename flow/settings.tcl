@@ -35,6 +35,8 @@ set macro_grid_x 0.432
 set macro_grid_y 2.16
 set notch_gap 0.1
 set notch_pin_gap 0.2
+set notch_edge_band 0.08
+set notch_pin_clearance 0.08
 set rate_corner_channel 18.0
 set rate_channel 6.0
 set tap_distance 25
@@ -48,9 +50,11 @@ set pin_span_south 90.0
 set rail_width 0.018
 set m5_strap {0.12 0.072 5.4 0.3}
 set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 0.544 21.6 2.0}
-set m8_strap {1.6 1.6 27.0 4.0}
-set m9_strap {1.6 1.6 27.0 4.0}
+set m7_strap {0.544 0.544 10.8 2.0}
+set m8_strap {2.0 1.0 8.0 4.0}
+# Each M9 pair straddles a line of the 12.5 um grid, so that every 50 um bump site
+# has a strap of either net under its pad. The offset counts from the core's edge.
+set m9_strap [list 4.0 1.0 12.5 [expr {12.5 - 2.5 - $core_margin}]]
 set grid_pin_layer M9
 
 # Scan

@@ -66,8 +66,7 @@ def main():
                     pads += 1
                     under = [s for s in straps[net] if abs(s[0] - x) <= PAD / 2 and s[1] <= y <= s[2]]
                     if not under:
-                        reach = [s for s in straps[net] if s[1] <= y <= s[2]]
-                        under = [min(reach, key=lambda s: abs(s[0] - x))] if reach else []
+                        raise SystemExit(f"no {net} strap on {args.layer} under the pad at ({x:.1f}, {y:.1f})")
                     for strap in under:
                         points += [(strap[0], y + dy) for dy in POINTS_ALONG if strap[1] <= y + dy <= strap[2]]
                 x += PITCH

@@ -29,8 +29,8 @@ names = ["scan_lockup_*"]
 reason = "lockup latch between the reg_clk flops at the head of chain 0 and its clk flops"
 
 # feed points at the assumed bumps, a VDD and a VSS pad every 50 um each way (VSS half a pitch off
-# in both), three points along each M9 strap of the pad's net under its 16 um square, or along the
-# nearest such strap where none passes under it (scripts/power_sources.py on the final DEF)
+# in both), three points along the M9 strap of the pad's net under its 16 um square
+# (scripts/power_sources.py on the final DEF)
 [power]
-sources.VDD = [["M9", 35.280, 19.000], ["M9", 35.280, 25.000], ["M9", 35.280, 31.000], ["M9", 62.280, 19.000], ["M9", 62.280, 25.000], ["M9", 62.280, 31.000], ["M9", 116.280, 19.000], ["M9", 116.280, 25.000], ["M9", 116.280, 31.000], ["M9", 170.280, 19.000], ["M9", 170.280, 25.000], ["M9", 170.280, 31.000], ["M9", 35.280, 69.000], ["M9", 35.280, 75.000], ["M9", 35.280, 81.000], ["M9", 62.280, 69.000], ["M9", 62.280, 75.000], ["M9", 62.280, 81.000], ["M9", 116.280, 69.000], ["M9", 116.280, 75.000], ["M9", 116.280, 81.000], ["M9", 170.280, 69.000], ["M9", 170.280, 75.000], ["M9", 170.280, 81.000], ["M9", 35.280, 119.000], ["M9", 35.280, 125.000], ["M9", 35.280, 131.000], ["M9", 62.280, 119.000], ["M9", 62.280, 125.000], ["M9", 62.280, 131.000], ["M9", 35.280, 169.000], ["M9", 35.280, 175.000], ["M9", 35.280, 181.000], ["M9", 62.280, 169.000], ["M9", 62.280, 175.000], ["M9", 62.280, 181.000]]
-sources.VSS = [["M9", 59.080, 44.000], ["M9", 59.080, 50.000], ["M9", 59.080, 56.000], ["M9", 113.080, 44.000], ["M9", 113.080, 50.000], ["M9", 113.080, 56.000], ["M9", 140.080, 44.000], ["M9", 140.080, 50.000], ["M9", 140.080, 56.000], ["M9", 194.080, 44.000], ["M9", 194.080, 50.000], ["M9", 194.080, 56.000], ["M9", 59.080, 94.000], ["M9", 59.080, 100.000], ["M9", 59.080, 106.000], ["M9", 113.080, 94.000], ["M9", 113.080, 100.000], ["M9", 113.080, 106.000], ["M9", 140.080, 94.000], ["M9", 140.080, 100.000], ["M9", 140.080, 106.000], ["M9", 194.080, 94.000], ["M9", 194.080, 100.000], ["M9", 194.080, 106.000], ["M9", 59.080, 144.000], ["M9", 59.080, 150.000], ["M9", 59.080, 156.000], ["M9", 113.080, 144.000], ["M9", 113.080, 150.000], ["M9", 113.080, 156.000], ["M9", 59.080, 194.000], ["M9", 59.080, 200.000], ["M9", 59.080, 206.000], ["M9", 113.080, 194.000], ["M9", 113.080, 200.000], ["M9", 113.080, 206.000]]
+sources.VDD = [["M9", 27.500, 19.000], ["M9", 27.500, 25.000], ["M9", 27.500, 31.000], ["M9", 77.500, 19.000], ["M9", 77.500, 25.000], ["M9", 77.500, 31.000], ["M9", 127.500, 19.000], ["M9", 127.500, 25.000], ["M9", 127.500, 31.000], ["M9", 177.500, 19.000], ["M9", 177.500, 25.000], ["M9", 177.500, 31.000], ["M9", 27.500, 69.000], ["M9", 27.500, 75.000], ["M9", 27.500, 81.000], ["M9", 77.500, 69.000], ["M9", 77.500, 75.000], ["M9", 77.500, 81.000], ["M9", 127.500, 69.000], ["M9", 127.500, 75.000], ["M9", 127.500, 81.000], ["M9", 177.500, 69.000], ["M9", 177.500, 75.000], ["M9", 177.500, 81.000], ["M9", 27.500, 119.000], ["M9", 27.500, 125.000], ["M9", 27.500, 131.000], ["M9", 77.500, 119.000], ["M9", 77.500, 125.000], ["M9", 77.500, 131.000], ["M9", 27.500, 169.000], ["M9", 27.500, 175.000], ["M9", 27.500, 181.000], ["M9", 77.500, 169.000], ["M9", 77.500, 175.000], ["M9", 77.500, 181.000]]
+sources.VSS = [["M9", 47.500, 44.000], ["M9", 47.500, 50.000], ["M9", 47.500, 56.000], ["M9", 97.500, 44.000], ["M9", 97.500, 50.000], ["M9", 97.500, 56.000], ["M9", 147.500, 44.000], ["M9", 147.500, 50.000], ["M9", 147.500, 56.000], ["M9", 197.500, 44.000], ["M9", 197.500, 50.000], ["M9", 197.500, 56.000], ["M9", 47.500, 94.000], ["M9", 47.500, 100.000], ["M9", 47.500, 106.000], ["M9", 97.500, 94.000], ["M9", 97.500, 100.000], ["M9", 97.500, 106.000], ["M9", 147.500, 94.000], ["M9", 147.500, 100.000], ["M9", 147.500, 106.000], ["M9", 197.500, 94.000], ["M9", 197.500, 100.000], ["M9", 197.500, 106.000], ["M9", 47.500, 144.000], ["M9", 47.500, 150.000], ["M9", 47.500, 156.000], ["M9", 97.500, 144.000], ["M9", 97.500, 150.000], ["M9", 97.500, 156.000], ["M9", 47.500, 194.000], ["M9", 47.500, 200.000], ["M9", 47.500, 206.000], ["M9", 97.500, 194.000], ["M9", 97.500, 200.000], ["M9", 97.500, 206.000]]
