@@ -17,7 +17,11 @@ global_placement -timing_driven -routability_driven -density $place_density -ran
 # Case analysis holds scan_en, whose net reaches every scan flop, so its port is
 # buffered too.
 estimate_parasitics -placement
-repair_design -case_ports
+if {[llength [info procs repair_held_ports]]} {
+  repair_held_ports
+} else {
+  repair_design
+}
 
 # Legalize
 detailed_placement
