@@ -78,3 +78,7 @@ scan-shift:
 	  -f $(SCAN_BUILD)/lengths.f $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv; \
 	  echo $$? > $(SCAN_BUILD)/status; } 2>&1 | tee $(SCAN_BUILD)/scan_shift.log
 	grep -q "^SCAN PASS" $(SCAN_BUILD)/scan_shift.log && exit $$(cat $(SCAN_BUILD)/status)
+
+# Tool-neutral name of the equivalence check
+.PHONY: equivalence
+equivalence: eqcheck
