@@ -206,7 +206,7 @@ clean:
 own_checks: $(FINAL_GDS)
 	$(MAKE) xprop
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(abspath $(FINAL_DIR)/$(TOP).v)
-	$(MAKE) eqcheck EQ_NETLIST=$(abspath $(FINAL_DIR)/$(TOP).v)
+	$(MAKE) equivalence EQ_NETLIST=$(abspath $(FINAL_DIR)/$(TOP).v)
 	$(MAKE) scan-shift
 	$(MAKE) check_vt_mix
 

@@ -47,7 +47,7 @@ Figures come from the whole sign-off run on the layout of commit f26393c
 | About 80,000 placed instances | 119,798 placed cells at the smallest accepted lane count | see below |
 | Coverage, 90% of lines and branches | 100% and 100% | met |
 | Mutants, 26 of 30 and 14 of 20 | 96.7% and 95.0% caught | met |
-| Equivalence of the last netlist | proved (sign-off run and `make eqcheck`) | met |
+| Equivalence of the last netlist | proved (sign-off run and `make equivalence`) | met |
 | Starting utilization 62% of the L | 65.5% of the L-shaped core after routing | met within the flow's tolerance |
 
 The lane count is the specification's sizing parameter (2 to 5). One lane
