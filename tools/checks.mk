@@ -9,6 +9,7 @@ KIT_CELL_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE
 # Four-state reset simulation
 XPROP_BUILD := $(CHECK_BUILD)/xprop
 XPROP_NETLIST ?= $(CHECK_ROOT)/build/synth/bistort_dqe.v
+XPROP_NETLIST_ARGS ?=
 XPROP_RTL_LIST ?= $(CHECK_ROOT)/rtl/files.f
 XPROP_OPTIONS = --top xprop_tb --timescale 1ns/1ps --seed 1 --threads 1
 
@@ -33,10 +34,11 @@ xprop-netlist:
 	      > $(XPROP_BUILD)/netlist/cells/$${group}_$$suffix.v; \
 	  done; \
 	done
+	sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" $(KIT_CELL_DIR)/empty.v > $(XPROP_BUILD)/netlist/cells/physical_L.v
 	cd $(CHECK_ROOT) && { poppy sim $(XPROP_OPTIONS) -nospecify --cache $(XPROP_BUILD)/netlist/cache \
 	  $(foreach group,$(KIT_CELL_GROUPS),$(foreach suffix,L SL,-v $(XPROP_BUILD)/netlist/cells/$(group)_$(suffix).v)) \
-	  -v tests/models/fakeram_256x64.v -v tests/models/fakeram_256x128.v \
-	  $(XPROP_NETLIST) tests/xprop/xprop_tb.sv; \
+	  -v $(XPROP_BUILD)/netlist/cells/physical_L.v -v tests/models/fakeram_256x64.v -v tests/models/fakeram_256x128.v \
+	  $(XPROP_NETLIST) tests/xprop/xprop_tb.sv $(XPROP_NETLIST_ARGS); \
 	  echo $$? > $(XPROP_BUILD)/netlist/status; } 2>&1 | tee $(XPROP_BUILD)/netlist/xprop.log
 	exit $$(cat $(XPROP_BUILD)/netlist/status)
 
