@@ -205,7 +205,7 @@ clean:
 
 own_checks: $(FINAL_GDS)
 	$(MAKE) xprop
-	$(MAKE) xprop-netlist XPROP_NETLIST=$(abspath $(FINAL_DIR)/$(TOP).v)
+	$(MAKE) xprop-netlist XPROP_NETLIST=$(abspath $(FINAL_DIR)/$(TOP).v) XPROP_NETLIST_ARGS=+stitched
 	$(MAKE) equivalence EQ_NETLIST=$(abspath $(FINAL_DIR)/$(TOP).v)
 	$(MAKE) scan-shift
 	$(MAKE) check_vt_mix

@@ -350,4 +350,6 @@ Modes and test
 
 In functional mode ``scan_en`` is 0. In scan shift mode (``scan_en`` = 1, both clocks at
 100 MHz) the flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and every clock
-gate is open. Chains are inserted in the layout. In the RTL ``scan_out`` is 0.
+gate is open. Chains are inserted in the layout. In the RTL ``scan_out`` is 0. After stitching,
+``scan_out`` shows the last flop of each chain, and in functional mode its value has
+no meaning.

@@ -131,7 +131,10 @@ module xprop_tb;
       if ($isunknown({coef_ready, lvl_valid, lvl_last, sum_valid}))
         fail("core outputs", $sformatf("unknown: coef_ready=%b lvl_valid=%b lvl_last=%b sum_valid=%b",
                        coef_ready, lvl_valid, lvl_last, sum_valid));
-      if ($isunknown(scan_out))
+      // Check scan_out only where it is tied low
+      // On a stitched netlist scan_out is the last flop of each chain, a data
+      // flop whose value has no meaning in functional mode, so +stitched skips it.
+      if (!$test$plusargs("stitched") && $isunknown(scan_out))
         fail("scan_out", $sformatf("unknown in functional mode: %b", scan_out));
     end
   end
