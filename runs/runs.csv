@@ -16,3 +16,6 @@ signoff_slack_first,8015fc8,sign-off slack and electrical,38.9,,-3.8,,,,,Shift h
 route_clean,f26393c,GDS and views,28.6,0.0,4.7,0 (7 in reserve),0,125390,25783,"FF setup +236.1 ps, SS hold +16.4 ps. Antenna 0. 16 chains of 1,323 and 1,324 flops."
 signoff_slack_clean,f26393c,sign-off slack and electrical,34.8,,4.9,,,,,"All 36 slack and 13 electrical items passed, func and shift at SS, TT and FF."
 signoff_first_whole,f26393c,whole sign-off,34.8,0.0,4.9,,7,104721,25620,"SIGNOFF FAIL: crossings (fixed in the configuration), IR drop 9.0%/9.6%, 7 M5 spacing markers at the coef pins, no record row."
+grid_bumps_notch_fence,403960b,GDS and views,23.1,0.0,4.1,0 (2 in reserve),0,124493,25777,"M7 every 10.8 um, M8 2.0 um every 8 um, M9 4.0 um every 12.5 um under the bumps. M5 fenced under the notch edge between the pins."
+signoff_ir_grid,403960b,"sign-off ir, grid and routing",,,,,0,,,"Static drop 1.80% on VDD and 1.85% on VSS (12.6 and 13.0 mV). Grid 7 of 7. No routing rule fault."
+signoff_slack_grid,403960b,sign-off slack and electrical,27.3,,5.0,,,,,"All 36 slack and 13 electrical items passed, func and shift at SS, TT and FF."
