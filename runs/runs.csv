@@ -19,3 +19,4 @@ signoff_first_whole,f26393c,whole sign-off,34.8,0.0,4.9,,7,104721,25620,"SIGNOFF
 grid_bumps_notch_fence,403960b,GDS and views,23.1,0.0,4.1,0 (2 in reserve),0,124493,25777,"M7 every 10.8 um, M8 2.0 um every 8 um, M9 4.0 um every 12.5 um under the bumps. M5 fenced under the notch edge between the pins."
 signoff_ir_grid,403960b,"sign-off ir, grid and routing",,,,,0,,,"Static drop 1.80% on VDD and 1.85% on VSS (12.6 and 13.0 mV). Grid 7 of 7. No routing rule fault."
 signoff_slack_grid,403960b,sign-off slack and electrical,27.3,,5.0,,,,,"All 36 slack and 13 electrical items passed, func and shift at SS, TT and FF."
+signoff_second_whole,4c233ef,whole sign-off,27.3,0.0,5.0,0,0,104721,,"28 groups passed; IR 1.85%; only the stale record pending row failed, removed afterwards."

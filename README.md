@@ -11,13 +11,15 @@ are chosen inside the trellis. It is one flat block, `bistort_dqe`, on ASAP7 at
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed layout of commit 9e1bbec: the L-shaped die of
+The picture shows the final layout of the second whole sign-off run (commit 4c233ef): the L-shaped die of
 232 x 232 um with the 116 x 116 um notch for the forward transform block in the
 north-east, and the eight SRAM macros standing on the south edge.
 
-**Status: not signed off.** The whole sign-off run gives SIGNOFF FAIL on the
-static IR drop and on seven M5 spacing markers at the coefficient pins, both
-listed in `signoff/pending`. Every other check of the run passed.
+**Status: every check passes, but no run has yet printed SIGNOFF PASS.** The
+second whole sign-off run passed all 28 groups that apply and failed only on a
+pending row (`bistort_dqe:record`) that had become stale once that same run wrote
+`runs/signoff.csv`. The row and the pending file were then removed. A whole run
+after that removal has not been made, so the block is not declared signed off.
 
 ## RTL freeze
 
@@ -29,26 +31,30 @@ L-shaped core of 39,340 um2, and 65.5% utilization of that core after routing
 
 ## Targets and results
 
-Figures come from the whole sign-off run on the layout of commit f26393c
-(`runs/signoff_first_whole.rst`), unless the row names another source.
+Figures come from the second whole sign-off run (`runs/signoff_second_whole.rst`),
+on the layout built by `make finish views` at commit 4c233ef, unless the row names
+another source.
 
 | Target (specification) | Result | Status |
 |---|---|---|
-| Core clock 909 ps at SS with OCV, setup | +34.8 ps worst slack (func, SS) | met |
-| Hold at FF and SS, 8 ps uncertainty | +4.9 ps (FF), +16.6 ps (SS) | met |
-| Scan shift at 100 MHz, setup and hold | +4.91 ns setup (SS), hold met at all corners | met |
-| ACS loop in one cycle, no exception | +73.7 ps ACS path, +38.8 ps template-to-rate path at SS (`make loop_slack`, `runs/route_clean.rst`) | met |
+| Core clock 909 ps at SS with OCV, setup | +27.3 ps worst slack (func, SS) | met |
+| Hold at FF and SS, 8 ps uncertainty | +5.0 ps (FF), +14.2 ps (SS) | met |
+| Scan shift at 100 MHz, setup and hold | +4.91 ns setup (SS), hold met at every corner | met |
+| ACS loop in one cycle, no exception | +73.7 ps ACS path, +38.8 ps template-to-rate path at SS (`make loop_slack`, `runs/route_clean.rst`, earlier layout) | met |
 | Lane cycles a 32x32 block, at most 1,400 | 1,190 (`FIGURE lane_block_cycles`, workload run) | met |
-| Static IR drop, at most 3% per rail | 9.0% VDD, 9.6% VSS | **open** |
-| Router DRC | 7 M5 spacing markers at the coefficient pins | **open** |
+| Static IR drop, at most 3% per rail | 1.80% VDD, 1.85% VSS | met |
+| Router DRC | 0 | met |
 | DRC and LVS decks | passed (no class beyond a stock block's) | met |
-| SLVT at most 32% of cells | 15.8% (`scripts/check_vt_mix.py` on the final netlist) | met |
+| SLVT at most 32% of cells | 16.8% (`scripts/check_vt_mix.py` on the final netlist, clean CI run) | met |
 | 16 balanced scan chains | 16 chains of 1,323 and 1,324 flops, shift simulation passes | met |
-| About 80,000 placed instances | 119,798 placed cells at the smallest accepted lane count | see below |
+| About 80,000 placed instances | 118,901 placed cells at the smallest accepted lane count | see below |
 | Coverage, 90% of lines and branches | 100% and 100% | met |
 | Mutants, 26 of 30 and 14 of 20 | 96.7% and 95.0% caught | met |
 | Equivalence of the last netlist | proved (sign-off run and `make equivalence`) | met |
-| Starting utilization 62% of the L | 65.5% of the L-shaped core after routing | met within the flow's tolerance |
+| Starting utilization 62% of the L | 65.5% of the L-shaped core after routing | within the flow's tolerance |
+
+`.ci/run` (`make ci`) passed from a clean clone of commit 4cef631 with an empty
+home, in 12.7 minutes.
 
 The lane count is the specification's sizing parameter (2 to 5). One lane
 synthesizes to about 50,000 cells, so two lanes are the nearest to 80,000 placed
@@ -97,7 +103,7 @@ and KLayout are used as installed. `build/` can be a link to a folder elsewhere.
 
 ## Known limits
 
-- IR drop and the M5 markers are open (above).
+- No whole run has printed SIGNOFF PASS yet (above).
 - The SRAM timing views are typical only, so paths through the macros are estimates,
   and the macros have no layout in the kit, so DRC and LVS take them as their LEF pins.
 - The clamp of the start and skip candidates has faults that no result can show
