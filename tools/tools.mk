@@ -15,7 +15,3 @@ LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | tail -1)
 
 # Router settings that OpenROAD lacks, sourced by each stage from the scan chains on
 export LAYOUT_HOOKS := tools/layout_hooks.tcl
-
-# Pictures
-PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit
-PICTURE_VERSION := $(shell openroad -version 2>/dev/null | tail -1)
