@@ -50,10 +50,18 @@ set_input_delay {*}$reg_clk_at -min 0 $reg_in
 set_output_delay {*}$reg_clk_at -max $shift_share $reg_out
 set_output_delay {*}$reg_clk_at -min 0 $reg_out
 
-# Crossings between clk and reg_clk
-# The two clock trees are built apart and not balanced against each other, so the
-# crossings keep a datapath bound of the shift period and drop their hold check.
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay $shift_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# Paths between clk and reg_clk
+# The tester drives both clock ports in phase from one shift clock, so paths between
+# them keep their setup and hold checks. The only such path a scan flop captures is
+# chain 0's step through scan_lockup_0 into its first clk flop.
+
+# Hold into the core side of the register crossing
+set shift_idle_data [get_pins {u_regs.access_*/D}]
+set shift_sync_first [get_pins {u_regs.u_req_sync.meta*/D}]
+# The scan enable selects each scan flop's scan input in shift, so the word that the
+# register port hands to the core is never captured at D. Its hold check goes, setup
+# stays. scripts/check_shift_holds.tcl proves the enable held high at every such flop.
+set_false_path -hold -from [get_clocks reg_clk] -to $shift_idle_data
+# The request synchronizer's first stage is not a scan flop and samples a level that
+# is asynchronous in func, so its hold check goes as well.
+set_false_path -hold -from [get_clocks reg_clk] -to $shift_sync_first

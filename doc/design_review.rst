@@ -2,7 +2,8 @@ Bistort-DQE design review
 =========================
 
 The plan was reviewed against the requirements before design work, and again
-later for the cases below marked R2. Each row gives the failing case that was
+later for the cases below marked R2. Rows marked C were found while the layout was
+closed. Each row gives the failing case that was
 shown, its severity, the fix taken (or the reason for none) and the project's own
 test or run that covers it. Test names are the testbench's runs (``+test=...``),
 the reference model's checks, and the run records in ``runs/``.
@@ -101,3 +102,8 @@ the reference model's checks, and the run records in ``runs/``.
      - Found in the derivation of the bounds: with 20-bit candidate costs the start and skip drops make the compare window exceed 2^23.
      - Candidate costs saturate at 18 bits, which the plan's window derivation uses.
      - ``model/bounds.py``.
+   * - C-1
+     - medium
+     - The ``shift`` constraints dropped every hold check between ``clk`` and ``reg_clk``, so chain 0's step from its last ``reg_clk`` flop through ``scan_lockup_0`` into its first ``clk`` flop, the path the lockup latch exists for, was timed in no mode.
+     - Both clock ports are driven in phase from one shift clock (the interface description, section Modes and test), and the ``shift`` constraints keep setup and hold between the clocks. Only the 45 D pins of the handshake-held word, whose flops take their scan input in shift, and the request synchronizer's first stage drop their hold check, each by endpoint.
+     - Sign-off's ``shift`` timing at SS, TT and FF, and ``make shift_holds``, which proves the scan enable held high at every excepted scan flop and the lockup step still timed.

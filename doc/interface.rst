@@ -348,8 +348,12 @@ access that the core performed before the reset began.
 Modes and test
 --------------
 
-In functional mode ``scan_en`` is 0. In scan shift mode (``scan_en`` = 1, both clocks at
-100 MHz) the flops form 16 chains from ``scan_in[i]`` to ``scan_out[i]``, and every clock
-gate is open. Chains are inserted in the layout. In the RTL ``scan_out`` is 0. After stitching,
+In functional mode ``scan_en`` is 0. In scan shift mode (``scan_en`` = 1) the flops form
+16 chains from ``scan_in[i]`` to ``scan_out[i]``, and every clock gate is open. The tester
+must drive ``clk`` and ``reg_clk`` in phase from one 100 MHz shift clock. Chain 0 starts
+with the ``reg_clk`` flops and passes a lockup latch, transparent while ``reg_clk`` is low,
+into its ``clk`` flops, so the two clock ports may differ by up to a quarter of the shift
+period (2.5 ns) at the block's edge and the chain still shifts one bit a cycle. The
+``shift`` constraints time this step with its setup and hold checks. Chains are inserted in the layout. In the RTL ``scan_out`` is 0. After stitching,
 ``scan_out`` shows the last flop of each chain, and in functional mode its value has
 no meaning.
