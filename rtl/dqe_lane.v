@@ -395,6 +395,8 @@ module dqe_lane (
   dqe_traceback u_traceback (
     .clk         (clk),
     .reset       (reset),
+    .gate_force  (gate_force),
+    .scan_en     (scan_en),
     .tb_start    (tb_start),
     .tb_size     (size),
     .tb_state    (final_state),

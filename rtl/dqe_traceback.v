@@ -3,6 +3,8 @@
 module dqe_traceback (
   input  wire           clk,
   input  wire           reset,
+  input  wire           gate_force,
+  input  wire           scan_en,
 
   input  wire           tb_start,
   input  wire [1:0]     tb_size,
@@ -78,8 +80,44 @@ module dqe_traceback (
   wire         beat_nonzero;
   wire         group_coded;
 
+  // Gate the block parameters, the read address, the word buffer and the walk
+  // Each gate opens on every cycle in which its registers can load, so the
+  // registers behind it see the same edges as before.
+  wire param_clk;
+  wire address_clk;
+  wire slot_clk;
+  wire walk_clk;
+
+  dqe_clock_gate u_param_gate (
+    .clk         (clk),
+    .enable      (tb_start || gate_force),
+    .test_enable (scan_en),
+    .gclk        (param_clk)
+  );
+
+  dqe_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (tb_start || surv_ce || gate_force),
+    .test_enable (scan_en),
+    .gclk        (address_clk)
+  );
+
+  dqe_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (read_pending || gate_force),
+    .test_enable (scan_en),
+    .gclk        (slot_clk)
+  );
+
+  dqe_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (tb_start || walk_fire || gate_force),
+    .test_enable (scan_en),
+    .gclk        (walk_clk)
+  );
+
   // Latch the block parameters
-  always @(posedge clk) begin
+  always @(posedge param_clk) begin
     if (tb_start) begin
       case (tb_size)
         2'd0: last_group <= 6'd0;
@@ -115,7 +153,7 @@ module dqe_traceback (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge address_clk) begin
     if (tb_start) begin
       read_word <= 8'd0;
     end else if (surv_ce) begin
@@ -124,7 +162,7 @@ module dqe_traceback (
   end
 
   // Capture the read data in the cycle it is valid
-  always @(posedge clk) begin
+  always @(posedge slot_clk) begin
     if (read_pending) begin
       slot[tail] <= surv_rdata;
     end
@@ -231,7 +269,7 @@ module dqe_traceback (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge walk_clk) begin
     if (tb_start) begin
       walk_word <= 8'd0;
       walk_state <= tb_state;
@@ -268,7 +306,7 @@ module dqe_traceback (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge walk_clk) begin
     if (walk_fire) begin
       lvl_data <= beat;
     end

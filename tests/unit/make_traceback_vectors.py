@@ -193,6 +193,9 @@ def main():
         case_dir = os.path.join(cases_dir, name)
         if not os.path.isdir(case_dir):
             continue
+        if not os.path.exists(os.path.join(case_dir, "input.hex")):
+            print(f"case {name}: no input.hex, not a block case", flush=True)
+            continue
         found = case_blocks(case_dir, args.limit)
         print(f"case {name}: {len(found)} blocks from the model trace", flush=True)
         blocks.extend(found)

@@ -32,6 +32,8 @@ module traceback_tb;
   dqe_traceback dut (
     .clk         (clk),
     .reset       (reset),
+    .gate_force  (reset),
+    .scan_en     (1'b0),
     .tb_start    (tb_start),
     .tb_size     (tb_size),
     .tb_state    (tb_state),
