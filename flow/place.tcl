@@ -8,6 +8,26 @@ set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 # Buffer the ports
 buffer_ports
 
+# Keep cells out of the elbow's inner corner
+# Every wire between the two arms turns at the notch's corner, and its gcells went
+# over their tracks once cells filled the corner. A soft blockage leaves them to the
+# wires, while repair may still put buffers there.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+    set corner_x [expr {$x - [ord::microns_to_dbu $core_margin]}]
+    set corner_y [expr {$y - [ord::microns_to_dbu $core_margin]}]
+  }
+}
+set keepout [odb::dbBlockage_create $block \
+  [expr {$corner_x - [ord::microns_to_dbu $elbow_keepout_width]}] \
+  [expr {$corner_y - [ord::microns_to_dbu $elbow_keepout_height]}] $corner_x $corner_y]
+$keepout setSoft
+puts [format "elbow keep-out %.3f x %.3f um below and left of (%.3f, %.3f)" $elbow_keepout_width \
+  $elbow_keepout_height [ord::dbu_to_microns $corner_x] [ord::dbu_to_microns $corner_y]]
+
 # Place globally by timing and congestion
 # Without the congestion aim the elbow of the L, which every wire between its
 # two arms passes, kept a few global-route edges over capacity.

@@ -77,6 +77,8 @@ set lockup_latch_cell DLLx1_ASAP7_75t_L
 # Placement
 set place_density 0.68
 set place_seed 1
+set elbow_keepout_width 8.0
+set elbow_keepout_height 12.0
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set layer_adjustment 0.25
