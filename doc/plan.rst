@@ -530,6 +530,38 @@ cut short by it has crossed and its read data has been taken before the access i
 performed again, and so that at power-up the register port's cleared request has
 crossed before the core leaves reset.
 
+Clock tree
+----------
+
+Skew is budgeted where it moves a path with little room. Global skew, the spread of
+insertion delay over every sink of a clock, only bounds the pairs, so it gets the
+flow's own limit of 100 ps at SS. The budgets that bind are local:
+
+.. list-table:: Skew budgets at every corner
+   :header-rows: 1
+
+   * - Pairs
+     - Budget
+     - Derivation
+   * - Launch and capture cost registers of one lane's ACS loop
+     - 30 ps
+     - About a third of the 94 ps left on the ACS path in the loop budget, so that
+       placement can take the rest. An early capture takes setup, and a late
+       one takes hold, which sign-off judges at FF.
+   * - Template and edge-cost registers of the template-to-rate loop
+     - 30 ps
+     - The same tree leaves feed both loops, and that path has 200 ps left.
+   * - Port registers against their clock's mean arrival
+     - 30 ps
+     - Port budgets count from the mean arrival, so a port register's offset
+       comes straight off the time left inside the block. 30 ps is 3.3% of the
+       ``clk`` period, under sign-off's 5%.
+
+``make clock_tree`` reports insertion delay and global skew of both clocks, the
+largest arrival spread over each lane's cost registers (a bound on every pair's
+local skew), and the farthest port register from the mean, one corner a run at SS
+and FF. The loop slack report gives the skew of each worst loop path's own pair.
+
 Modes, scan and clock gating
 ----------------------------
 

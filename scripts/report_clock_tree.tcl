@@ -1,41 +1,104 @@
 # Clock tree report
 
 source flow/settings.tcl
-set timing_corners $repair_corners
+set report_corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : $corner}]
+set timing_corners [list $report_corner]
 source flow/common.tcl
 read_stage $route_dir/8_route.odb $func_sdc 1
 read_spef $route_dir/detail/8_route.spef
-foreach {name variable} {latency_limit CLOCK_LATENCY_LIMIT spread_limit CLOCK_SPREAD_LIMIT} {
+# Skew budgets of the plan, section Clock tree
+set clock_loop_skew_limit 30.0
+set clock_port_skew_limit 30.0
+foreach {name variable} {latency_limit CLOCK_LATENCY_LIMIT spread_limit CLOCK_SPREAD_LIMIT \
+    loop_skew_limit LOOP_SKEW_LIMIT port_skew_limit PORT_SKEW_LIMIT} {
   set $name [expr {[info exists ::env($variable)] ? $::env($variable) : [set clock_$name]}]
 }
+set failed 0
 
-# Judge insertion delay and spread of each clock at each corner
+# Judge insertion delay and spread of each clock
 # The spread runs from the earliest early arrival to the latest late one over the
 # registers and SRAMs, derates included, so it bounds the skew of any pair.
-set failed 0
 foreach clock {clk reg_clk} {
-  foreach corner $timing_corners {
-    with_output_to_variable latency_text [list report_clock_latency -clock $clock -scenes $corner -digits 1]
-    with_output_to_variable skew_text [list report_clock_skew -clock $clock -scenes $corner -digits 1]
-    if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency} $latency_text -> early late]} {
-      puts "FAIL  clock $clock $corner: no latency reported"
-      incr failed
-      continue
+  with_output_to_variable latency_text [list report_clock_latency -clock $clock -digits 1]
+  if {![regexp {rise -> rise.*?\n\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency} $latency_text -> early late]} {
+    puts "FAIL  clock $clock $report_corner: no latency reported"
+    incr failed
+    continue
+  }
+  set spread [expr {$late - $early}]
+  set ok [expr {$late <= $latency_limit && $spread <= $spread_limit}]
+  puts [format "clock %-8s %s insertion %.1f to %.1f ps, global skew %.1f ps (limits %.1f and %.1f)" \
+    $clock $report_corner $early $late $spread $latency_limit $spread_limit]
+  puts [format "%s  clock %s %s" [expr {$ok ? "PASS" : "FAIL"}] $clock $report_corner]
+  if {!$ok} {
+    incr failed
+  }
+}
+
+# Clock arrival at a register's clock pin
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# Report the spread of a group of registers, which bounds every pair's local skew
+proc spread_of {label pins limit} {
+  if {[llength $pins] == 0} {
+    puts "FAIL  $label: no registers found"
+    return 1
+  }
+  set times {}
+  foreach pin $pins {
+    lappend times [arrival $pin]
+  }
+  set times [lsort -real $times]
+  set spread [expr {[lindex $times end] - [lindex $times 0]}]
+  set ok [expr {$spread <= $limit}]
+  puts [format "%s  %s: %d registers, arrivals %.1f to %.1f ps, local skew at most %.1f ps (limit %.1f)" \
+    [expr {$ok ? "PASS" : "FAIL"}] $label [llength $pins] [lindex $times 0] [lindex $times end] $spread $limit]
+  return [expr {!$ok}]
+}
+
+# Judge the state cost registers of each lane's add-compare-select loop
+foreach lane {0 1} {
+  set pins [get_pins -quiet "gen_lane\\\[$lane\\\].u_lane.u_trellis.cost*/CLK"]
+  incr failed [spread_of "lane $lane ACS cost registers $report_corner" $pins $loop_skew_limit]
+}
+
+# Judge the port registers against the mean arrival of their clock
+foreach {clock ports} {
+  clk {coef_valid coef_head coef_data[*] coef_ready lvl_ready lvl_valid lvl_last lvl_data[*] sum_ready sum_valid sum_data[*]}
+  reg_clk {reg_req reg_write reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*]}
+} {
+  set clock_pins {}
+  set ins [get_fanout -from [get_ports -quiet $ports] -endpoints_only -flat]
+  set outs [get_fanin -to [get_ports -quiet $ports] -startpoints_only -flat]
+  foreach pin [concat $ins $outs] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    set clock_pin [get_pins -quiet "$cell/CLK"]
+    if {[llength $clock_pin] == 1 && [get_property $clock_pin is_register_clock]} {
+      dict set clock_pins [get_full_name $clock_pin] $clock_pin
     }
-    set spread [expr {$late - $early}]
-    set skew [expr {[regexp {(-?[\d.]+) setup skew} $skew_text -> value] ? $value : "none"}]
-    set ok [expr {$late <= $latency_limit && $spread <= $spread_limit}]
-    puts [format "clock %-8s %s insertion %.1f to %.1f ps, spread %.1f ps (limits %.1f and %.1f), timer's setup skew %s ps" \
-      $clock $corner $early $late $spread $latency_limit $spread_limit $skew]
-    puts [format "%s  clock %s %s" [expr {$ok ? "PASS" : "FAIL"}] $clock $corner]
-    if {!$ok} {
-      incr failed
-    }
+  }
+  set pins [dict values $clock_pins]
+  set mean [mean_clock_arrival $clock]
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, abs([arrival $pin] - $mean))}]
+  }
+  set ok [expr {[llength $pins] > 0 && $worst <= $port_skew_limit}]
+  puts [format "%s  %s port registers %s: %d registers, mean arrival %.1f ps, farthest %.1f ps from it (limit %.1f)" \
+    [expr {$ok ? "PASS" : "FAIL"}] $clock $report_corner [llength $pins] $mean $worst $port_skew_limit]
+  if {!$ok} {
+    incr failed
   }
 }
 
 if {$failed > 0} {
-  puts "clock tree check failed: $failed clocks and corners"
+  puts "clock tree check failed: $failed items"
   exit 1
 }
 puts "clock tree check passed"
