@@ -61,7 +61,7 @@ the reference model's checks, and the run records in ``runs/``.
      - medium
      - A clock gate closed during reset keeps its flops from seeing the synchronous reset.
      - Each domain's reset-close signal is ORed into every gate enable, one cycle before the logic reset.
-     - The four-state reset simulation on the RTL and the final netlist (``make xprop``, ``make xprop-netlist``) and the reset runs.
+     - The lane unit bench (``tests/unit/run_lane.sh``), which resets the idle lane gate override first and requires every reset flop behind the loop and pass gates to read zero, the four-state reset simulation on the RTL and the final netlist (``make xprop``, ``make xprop-netlist``) and the reset runs. A gate with only data flops behind it has no visible fault.
    * - DR-10
      - low
      - Scale, step and square multiplies in series need about 2.9 ns at SS.
@@ -86,7 +86,7 @@ the reference model's checks, and the run records in ``runs/``.
      - high
      - A clamp at 2^21 over the minimum lets a clamped start or skip candidate beat a cheaper ordinary path, since the spread of state costs can exceed 3 x 2^20.
      - The clamp is ``S(n+3, 0) + K`` with K = 3,080,192 above every possible ordinary candidate, the excess is measured on unwrapped values, and every compare is rechecked against 2^23.
-     - ``model/bounds.py`` and the model's assertion that no clamped candidate wins, on every block of every case.
+     - ``model/bounds.py``, the model's assertion that no clamped candidate wins, on every block of every case, and ``tests/test_clamp_constant.py``, which holds the RTL's ``CLAMP_K`` to the model's K and reruns the bound with it. No case result can show a K of 2^21, since every ordinary candidate lies within 3 x EMAX = 786,429 of ``S(n+3, 0)``.
    * - R2-3
      - high
      - An unsynchronized reset assertion moves ``coef_ready``, ``lvl_valid``, ``sum_valid`` and the clock-gate enables inside the setup window of running neighbors.
@@ -96,7 +96,7 @@ the reference model's checks, and the run records in ``runs/``.
      - medium
      - Rate-table writes made while a block is accepted but not yet loaded change that block's rates, or mix old and new.
      - A table access waits while any accepted block awaits or undergoes its rate load, no header is accepted while it waits, and the loader has the memory. STATUS shows ``rate_busy``.
-     - ``+test=regs`` with the rates-switch case, whose expected output assumes exactly this rule, and the unit bench of the register units (``tests/unit/units_tb.sv``).
+     - ``+test=regs`` with the rates-switch case, whose expected output assumes exactly this rule and which holds the outputs over the table switch, so that blocks wait for their rate loads while the new tables are written, and the unit bench of the register units (``tests/unit/units_tb.sv``).
    * - B-1
      - medium
      - Found in the derivation of the bounds: with 20-bit candidate costs the start and skip drops make the compare window exceed 2^23.

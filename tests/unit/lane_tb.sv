@@ -268,6 +268,7 @@ module lane_tb;
   integer summary_index = 0;
   integer beat_in_block = 0;
   integer lane_pos;
+  reg     blocks_done = 1'b0;
 
   always @(negedge clk) begin
     lvl_ready <= $urandom_range(99) >= stall_percent;
@@ -316,10 +317,54 @@ module lane_tb;
         if (errors != 0) begin
           $fatal(1, "LANE FAIL: %0d mismatches in %0d blocks", errors, block_count);
         end
-        $display("LANE PASS: %0d blocks, %0d level beats in %0d cycles", block_count, level_index, cycle);
-        $finish;
+        $display("lane: %0d blocks, %0d level beats in %0d cycles", block_count, level_index, cycle);
+        blocks_done <= 1'b1;
       end
     end
+  end
+
+  // Reset the idle lane, the gate override a cycle ahead of the reset
+  // The loop and pass gates are closed in an idle lane, so the flops behind them
+  // with a synchronous reset see it only through the override. They keep the
+  // last block's values until then.
+  function automatic [25:0] gated_reset_flops;
+    begin
+      gated_reset_flops = {u_lane.u_trellis.valid[7], u_lane.u_trellis.valid[6], u_lane.u_trellis.valid[5],
+                           u_lane.u_trellis.valid[4], u_lane.u_trellis.valid[3], u_lane.u_trellis.valid[2],
+                           u_lane.u_trellis.valid[1], u_lane.u_trellis.valid[0], u_lane.u_search.entry_valid,
+                           u_lane.u_search.skip_valid, u_lane.u_record.record_active, u_lane.u_record.second};
+    end
+  endfunction
+
+  initial begin
+    reg [25:0] held;
+    reg [25:0] cleared;
+    wait (blocks_done);
+    repeat (20) @(negedge clk);
+    if (u_lane.busy || !lane_free) begin
+      $fatal(1, "LANE FAIL: lane not idle after the last summary");
+    end
+    held = gated_reset_flops();
+    $display("lane: idle reset, state valid %h, entry valid %h, skip valid %h, record active %b, second %b",
+             held[25:18], held[17:10], held[9:2], held[1], held[0]);
+    if (held == 26'd0) begin
+      $fatal(1, "LANE FAIL: the idle lane holds nothing for the reset to clear");
+    end
+    gate_force <= 1'b1;
+    @(negedge clk);
+    reset <= 1'b1;
+    repeat (4) @(negedge clk);
+    cleared = gated_reset_flops();
+    reset <= 1'b0;
+    @(negedge clk);
+    gate_force <= 1'b0;
+    if (cleared != 26'd0) begin
+      $fatal(1, "LANE FAIL: idle reset left state valid %h, entry valid %h, skip valid %h, record active %b, second %b",
+             cleared[25:18], cleared[17:10], cleared[9:2], cleared[1], cleared[0]);
+    end
+    $display("LANE PASS: %0d blocks, %0d level beats in %0d cycles, idle reset clears the gated flops", block_count,
+             level_index, cycle);
+    $finish;
   end
 
 endmodule

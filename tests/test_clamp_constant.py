@@ -1,0 +1,53 @@
+#!/usr/bin/env python3
+"""Clamp constant of the RTL against the model and the bounds"""
+
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+RTL = ROOT / "rtl" / "dqe_last_search.v"
+BOUNDS = ROOT / "model" / "bounds.py"
+
+sys.path.insert(0, str(ROOT / "model"))
+
+import dqe_model as model  # noqa: E402
+
+
+def rtl_clamp():
+    match = re.search(r"localparam\s+\[23:0\]\s+CLAMP_K\s*=\s*24'h([0-9A-Fa-f_]+)\s*;", RTL.read_text())
+    return int(match.group(1).replace("_", ""), 16) if match else None
+
+
+def main():
+    clamp = rtl_clamp()
+    if clamp is None:
+        print(f"FAIL  RTL clamp: no CLAMP_K localparam in {RTL}")
+        return 1
+    print(f"RTL clamp K = {clamp:,} (0x{clamp:X}), model K = {model.CLAMP_K:,}", flush=True)
+    failed = 0
+
+    # Same constant as the one behind the expected results of the cases
+    if clamp == model.CLAMP_K:
+        print("PASS  RTL clamp equals the model's")
+    else:
+        print("FAIL  RTL clamp differs from the model's")
+        failed += 1
+
+    # Bounds with the RTL's constant
+    result = subprocess.run([sys.executable, str(BOUNDS), "--clamp", str(clamp)], capture_output=True, text=True)
+    print(result.stdout, end="", flush=True)
+    if result.returncode == 0 and "bounds hold" in result.stdout:
+        print("PASS  bounds hold with the RTL clamp")
+    else:
+        print(f"FAIL  bounds with the RTL clamp: exit {result.returncode}")
+        print(result.stderr, end="")
+        failed += 1
+
+    print(f"{2 - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
