@@ -1,0 +1,332 @@
+Bistort-DQE integration notes
+=============================
+
+Bistort-DQE (``bistort_dqe``) is one flat ASAP7 block that chooses the quantized
+levels of each transform block with an eight-state trellis. It runs at 1.1 GHz
+(909 ps) at SS, 0.63 V, 100 C. Its outline is an L, and the forward transform
+block abuts it in the north-east notch. The ports' behaviour is specified in the
+Bistort-DQE interface, and the floorplan and clocking in the Bistort-DQE block
+plan.
+
+Figures that name a run come from the second whole sign-off run, on the layout
+built at commit 4c233ef. The project overview, section Targets and results, names
+the run that signs the block off.
+
+Outline
+-------
+
+The die is a rectilinear L whose corners, in um from the block's origin, are
+(0, 0), (231.984, 0), (231.984, 115.830), (115.992, 115.830), (115.992, 231.930)
+and (0, 231.930), as the DIEAREA of the final DEF gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Bounding box
+     - 231.984 x 231.930 um
+   * - Notch (north-east)
+     - 115.992 x 116.100 um, from (115.992, 115.830) to (231.984, 231.930)
+   * - Core
+     - The L inset by 1.08 um on every edge, 39,340 um2
+
+Rows, taps and cells stay inside the core, while wires and supply straps can run
+in the margin up to the die's edges.
+
+Pins
+----
+
+The coefficient port faces the transform block across the notch's south side. The
+level and summary ports leave by the west edge around the height of the notch,
+and the clocks, resets, register port and scan ports leave by the south edge.
+Every signal pin lies on a routing track and reaches exactly to its edge. The
+supply pins are the M9 straps described under Power.
+
+The tables below are generated from the final DEF by ``make pin_table``, and
+their source names the DEF by its SHA-256. The committed tables come from the DEF
+of the second whole sign-off run.
+
+.. include:: pins.rst
+
+Layers and the notch
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Preferred direction
+     - Use in the block
+   * - M1
+     - vertical
+     - Cell pins, VDD and VSS rails along the rows (0.018 um)
+   * - M2
+     - horizontal
+     - Signals, rails along the rows (0.018 um)
+   * - M3
+     - vertical
+     - Signals
+   * - M4
+     - horizontal
+     - Signals and clocks, west edge pins, the SRAMs' supply bars
+   * - M5
+     - vertical
+     - Signals and clocks, south and notch pins, supply straps 0.12 um wide and 0.072 um apart every 5.4 um
+   * - M6
+     - horizontal
+     - Signals and clocks, supply straps 0.288 um wide and 0.096 um apart every 5.4 um
+   * - M7
+     - vertical
+     - Signals and clocks, supply straps 0.544 um wide and 0.544 um apart every 10.8 um
+   * - M8
+     - horizontal
+     - Supply only, straps 2.0 um wide and 1.0 um apart every 8 um
+   * - M9
+     - vertical
+     - Supply only, straps 4.0 um wide and 1.0 um apart every 12.5 um, which are the supply pins
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M7 is the highest layer
+that carries a signal, and the block expects nothing of the chip on M8 and M9
+above the L beyond the supply feed described under Power. Keep chip signals off
+the L on M1 to M7.
+
+No shape of the block lies in the notch. While the block is laid out, obstructions
+on M1 to M9 close the notch to its router, standing 0.1 um off the notch's edges
+(0.2 um on M5), and a band of M5 blockages 0.08 um deep runs under the notch's
+south side, broken 0.08 um either side of each coefficient pin. These keep the
+block's vias and line ends on M5 outside the wide-metal spacing of the edge. The
+M9 straps under the notch stop 1 um short of it, at y = 114.830 um.
+
+The transform block may use the whole notch on every layer. It meets the 131
+coefficient pins on M5 at the notch's south side (y = 115.830 um), at the
+positions in the pin table. The block's own wires come as close as 0.031 um to
+the notch's edges (M3, measured on the final GDS of the second whole sign-off
+run), so keep your shapes far enough inside the notch that the kit's spacing rules
+hold across its edges, and run the chip's DRC across the boundary.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, and no power domains. Its
+supply pins are its M9 straps, 18 for each net, in pairs that straddle the lines
+of a 12.5 um grid from x = 12.5 to 225 um, with ``VSS`` centred 2.5 um west of the
+line and ``VDD`` 2.5 um east of it. The straps under the notch end at
+y = 114.830 um, and those of the west arm run to y = 230.859 um.
+
+The static IR analysis assumes a ``VDD`` bump every 50 um in each direction from
+(25, 25) and a ``VSS`` bump on the same grid moved half a pitch each way, from
+(50, 50). Each bump has a 16 um square pad, and only the pads that lie wholly
+inside the L are counted. Every pad feeds its net at three points on the M9 strap
+of that net under it, at the pad's centre height and 6 um above and below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pad centres (um)
+     - Pads
+     - Feed points on M9
+   * - ``VDD``
+     - x = 25, 75, 125, 175 at y = 25 and 75, and x = 25, 75 at y = 125 and 175
+     - 12
+     - 36, on the straps at x = 27.5, 77.5, 127.5 and 177.5 um
+   * - ``VSS``
+     - x = 50, 100, 150, 200 at y = 50 and 100, and x = 50, 100 at y = 150 and 200
+     - 12
+     - 36, on the straps at x = 47.5, 97.5, 147.5 and 197.5 um
+
+With ideal supplies at these points, the worst static drop in the second whole
+sign-off run was 1.80% on ``VDD`` (12.6 mV at the survivor SRAM of lane 0) and
+1.85% on ``VSS`` (13.0 mV at the first coefficient SRAM of lane 1), against a limit
+of 3% per rail. If your bumps or redistribution layer feed the block at other
+sites or more sparsely, these figures do not hold, and the block's static IR
+analysis must be run again with your feed points.
+
+The block drew 72.5 mW in the second whole sign-off run, at TT in functional mode
+over the testbench's workload run (24 blocks of 32x32 coefficients, ``clk`` at
+909 ps). The SRAM macros account for 57.7 mW of this, taken from their typical
+timing view, so the total is an estimate. The switching activity came from a
+simulation without cell delays, so glitch power is not included.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - 909 ps
+     - 10 ns
+     - Everything but the register port
+   * - ``reg_clk``
+     - 3,636 ps
+     - 10 ns
+     - The register port
+
+In functional mode (``scan_en`` low) the two clocks are asynchronous, so you need
+not align them or balance their trees against each other. Every path between them
+passes the register port's four-phase handshake, with a two-flop synchronizer each
+way and the address, write data and read data held in flops while the request or
+acknowledge is high (the Bistort-DQE block plan, section Clocks and resets). The
+constraints bound each such path by 909 ps of data path delay and drop its hold
+check.
+
+In shift mode ``scan_en`` is high, and the tester drives ``clk`` and ``reg_clk`` in
+phase from one 100 MHz tester clock (10 ns). Chain 0 starts on the ``reg_clk``
+flops, so ``scan_in[0]`` is timed against ``reg_clk``, and passes the lockup latch
+``scan_lockup_0`` into ``clk`` flops. The latch is clocked by ``reg_clk`` and is
+transparent while it is low, so it holds the last ``reg_clk`` flop's old value for
+half a shift period after the common rising edge. The first ``clk`` flop therefore
+takes the right bit as long as the two clocks arrive within about 5 ns of each
+other, less the latch's delay and the flop's setup and hold.
+
+You must keep the rising edges of ``clk`` and ``reg_clk`` at the block's ports
+within a quarter of the shift period (2.5 ns) of each other throughout shift, as
+the Bistort-DQE interface, section Modes and test, requires. This leaves half of
+the latch's margin to the block's own clock trees and to variation. The block's
+own check is the shift-mode timing with both clocks in phase at its ports, which
+the second whole sign-off run passed with +4.91 ns of setup slack at SS into the
+lockup latch. The skew between the two ports is therefore not in that check, and
+you must show it in the chip's timing.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+   * - ``rst_n``
+     - ``clk``
+     - 24 ``clk`` cycles
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 4 ``reg_clk`` cycles
+
+Both resets are active low, and the block synchronizes each one to its clock on
+assertion and on release. Both clocks must run during a reset. At power-up, assert
+both and hold ``rst_n`` for at least 24 ``clk`` cycles. What each port does in
+reset is given in the Bistort-DQE interface, section Resets.
+
+Port timing
+-----------
+
+The constraints give the logic outside the block a share of each clock period as
+input and output delays. They count from the mean clock arrival at the block's
+registers rather than from the clock port, so they hold when your flops at the
+other end are clocked at that arrival. In the second whole sign-off run the port
+registers' clock arrived a mean 237 ps after the ``clk`` port and 86 ps after the
+``reg_clk`` port at SS, all within 11 ps of their mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside the block, max
+     - Min
+   * - ``coef_valid``, ``coef_head``, ``coef_data`` (in), ``coef_ready`` (out)
+     - ``clk``
+     - 360 ps
+     - 0
+   * - ``lvl_ready``, ``sum_ready`` (in), ``lvl_valid``, ``lvl_last``, ``lvl_data``, ``sum_valid``, ``sum_data`` (out)
+     - ``clk``
+     - 455 ps
+     - 0
+   * - ``rst_n``, ``scan_en``, ``scan_in[15:1]`` (in), ``scan_out`` (out)
+     - ``clk``
+     - 409 ps (45%)
+     - 0
+   * - ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``scan_in[0]`` (in), ``reg_ack``, ``reg_rdata`` (out)
+     - ``reg_clk``
+     - 1,636 ps (45%)
+     - 0
+   * - Every port in shift mode
+     - Its clock above
+     - 4,500 ps (45%)
+     - 0
+
+The coefficient port leaves the block the larger part of the period, and the
+level and summary ports split it evenly. A minimum of 0 means that the block meets
+hold at its inputs even when they change right at the clock edge, and asks no hold
+time of your flops at its outputs beyond that edge.
+
+The constraints assume that every input is driven by a ``BUFx4_ASAP7_75t_R`` and
+that every output sees 5 fF. Drive the inputs at least as strongly and keep each
+output's load within 5 fF, or time the ports again with your real drivers and
+loads on the Liberty views. Every port meets a buffer inside the block, and every
+output comes from a flop (``coef_ready``, ``lvl_valid``, ``sum_valid`` and
+``reg_ack`` also pass one AND gate with their domain's reset flop).
+
+SRAM macros
+-----------
+
+The block holds eight single-port SRAM macros of the kit, six ``fakeram_256x64``
+(16.72 x 42 um) and two ``fakeram_256x128`` (16.72 x 84 um). The six of the two
+lanes stand on the south edge, and the two rate tables form a column below the
+notch's inner corner. The kit gives them a timing view at the typical corner only.
+The constraints use it at every corner with a 10% derate in place of the 5% OCV
+derate, so every path into or out of a macro is an estimate.
+The kit has no layout of them either. The GDS holds each one as an empty cell, and
+DRC and LVS see it only as its LEF pins and obstructions. Their power, most of the
+block's, is likewise what the typical view states.
+
+Hand-off views
+--------------
+
+Run ``make finish views`` from a clean checkout to build the views. ``build/`` is
+not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout (GDS, with the cells' layouts)
+     - ``build/final/bistort_dqe.gds``
+   * - Placed and routed DEF
+     - ``build/final/9_final.def``
+   * - Abstract (LEF)
+     - ``build/views/bistort_dqe.lef``
+   * - Timing at SS (0.63 V, 100 C)
+     - ``build/views/bistort_dqe_SS.lib``
+   * - Timing at FF (0.77 V, 0 C)
+     - ``build/views/bistort_dqe_FF.lib``
+   * - Netlist without fillers
+     - ``build/views/bistort_dqe.v``
+   * - Parasitics
+     - ``build/views/bistort_dqe.spef``
+   * - Constraints, ``func``
+     - ``build/views/bistort_dqe_func.sdc``
+   * - Constraints, ``shift``
+     - ``build/views/bistort_dqe_shift.sdc``
+
+The constraints in ``build/views`` are written from the final layout with the port
+budgets resolved against its clock arrival, so they can be read without the
+project's files. The timing views are written from the functional constraints
+without the inputs' driving cell, since a timing model would otherwise count the
+clock port's driver into every arc. They cover functional mode only, so time
+shift mode with the netlist, the parasitics and the ``shift`` constraints.
+
+Known limits
+------------
+
+* The block is not yet signed off. The second whole sign-off run passed every check
+  that applies and failed only on a pending row that the run itself had made stale,
+  and no whole run has been made since.
+* The SRAM macros have typical timing only and no layout (section SRAM macros).
+* The abstract gives the block as a 231.984 x 231.930 um rectangle, and its
+  obstructions cover the whole notch on every layer, M1 to M9 and Pad included,
+  although the GDS has nothing there. Cut the obstructions back to the L before you
+  place the transform block in the notch.
+* The clamp of the start and skip candidates has faults that no result can show,
+  which only the RTL's assertions and the model's bound checks cover. Two mutants
+  survive within the bars, as the record of the first whole sign-off run explains.
+  Neither affects integration.
