@@ -38,15 +38,16 @@ ROUTE_DEF := $(ROUTE_DIR)/8_route.def
 FINAL_DB := $(FINAL_DIR)/9_final.odb
 FINAL_DEF := $(FINAL_DIR)/9_final.def
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
-VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_FF.lib
+VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_FF.lib $(VIEWS_DIR)/$(TOP)_shift.sdc
 PICTURE_DEF ?= $(FINAL_DEF)
 PICTURE_PNG ?= doc/layout.png
+PICTURE_ROUTED_PNG ?= doc/layout_routed.png
 
 # Layout checks of a routed stage, with the slack that signoff/pending excuses
 ROUTE_CHECK := python3 scripts/check_route.py --pending signoff/pending --name $(TOP) --log $(ROUTE_DIR)/8_route.log
 
 .PHONY: all synth floorplan place scan cts groute route finish gds views picture \
-	check_floorplan test_check_floorplan clock_tree loop_slack ci signoff clean FORCE
+	release_views check_floorplan utilization test_check_floorplan clock_tree shift_holds loop_slack ci signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -145,18 +146,33 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds.py
 	@tail -1 $(FINAL_DIR)/gds.log
 
 # Views of the block, each timing view in a run of its own
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) flow/views.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) flow/views.tcl constraints/bistort_dqe_func.sdc scripts/trim_abstract.py
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=SS VIEW_PARTS=abstract $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_abstract.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_abstract.log; exit 1)
+	python3 scripts/trim_abstract.py $@ $(FINAL_DEF)
+
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(FINAL_DB) flow/views.tcl constraints/bistort_dqe_shift.sdc
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=SS VIEW_PARTS=shift $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_shift.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_shift.log; exit 1)
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP).lef flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* VIEW_PARTS=timing $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/views_$*.log; exit 1)
 
+# Commit the abstract and timing views, which sign-off compares with fresh ones
+release_views: $(VIEWS)
+	mkdir -p views
+	cp $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_SS.lib $(VIEWS_DIR)/$(TOP)_FF.lib views/
+
 # Picture
 picture: $(FINAL_DB)
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; exit 1)
-	@echo "wrote $(PICTURE_PNG)"
+	python3 scripts/layout_picture.py units $(PICTURE_DEF) $(PICTURE_PNG)
+	python3 scripts/layout_picture.py routed $(PICTURE_DEF) $(PICTURE_ROUTED_PNG)
+
+# Pin table for the integration notes
+.PHONY: pin_table
+pin_table: $(FINAL_DB)
+	python3 scripts/pin_table.py $(FINAL_DEF) --out doc/pins.rst
 
 # Floorplan and scan checks
 # ci and signoff check the routed DEF as well, since repair may put buffers and
@@ -164,17 +180,48 @@ picture: $(FINAL_DB)
 check_floorplan: $(STITCH_DB)
 	python3 scripts/check_floorplan.py $(STITCH_DEF) flow/settings.tcl
 
+utilization: $(FINAL_GDS)
+	python3 scripts/report_utilization.py flow/settings.tcl start=$(FLOORPLAN_DIR)/3_grid.def \
+	  placed=$(PLACE_DEF) routed=$(FINAL_DEF)
+
 test_check_floorplan: $(STITCH_DB)
 	python3 tests/test_check_floorplan.py $(STITCH_DEF) flow/settings.tcl $(BUILD)/check_floorplan
 
 # Clock tree and loop slack on the routed layout
 clock_tree: $(ROUTE_DB)
-	$(LAYOUT) scripts/report_clock_tree.tcl > $(ROUTE_DIR)/clock_tree.log 2>&1; status=$$?; \
-	  grep -h "^\(PASS\|FAIL\|clock\)" $(ROUTE_DIR)/clock_tree.log; exit $$status
+	status=0; for corner in SS FF; do \
+	  CLOCK_CORNER=$$corner $(LAYOUT) scripts/report_clock_tree.tcl > $(ROUTE_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -h "^\(PASS\|FAIL\|clock\)" $(ROUTE_DIR)/clock_tree_$$corner.log; \
+	done; exit $$status
 
+shift_holds: $(ROUTE_DB)
+	$(LAYOUT) scripts/check_shift_holds.tcl > $(ROUTE_DIR)/shift_holds.log 2>&1; status=$$?; \
+	  grep -h "^\(PASS\|FAIL\|found\|scan flops\|lockup\|shift hold\)" $(ROUTE_DIR)/shift_holds.log; exit $$status
+
+# Reports on the routed layout and the final netlist, each timing run on 4 threads
+REPORTS_DIR := $(BUILD)/reports
+REPORT_LAYOUT := $(subst -threads $(THREADS),-threads 4,$(LAYOUT))
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS := $(foreach flavor,R L SL,--lef $(KIT_LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  --lef $(KIT_LEF_DIR)/fakeram_256x64.lef --lef $(KIT_LEF_DIR)/fakeram_256x128.lef
+LOOP_CORNERS := SS FF
+LOOP_SLACK_FLOOR ?= 0
+
+# Each corner is timed in a session of its own, since with both corners loaded
+# the fast one can take slow delays.
 loop_slack: $(ROUTE_DB)
-	$(LAYOUT) scripts/report_loop_slack.tcl > $(ROUTE_DIR)/loop_slack.log 2>&1; status=$$?; \
-	  grep -h "^\(PASS\|FAIL\|lane\)" $(ROUTE_DIR)/loop_slack.log; exit $$status
+	$(if $(findstring -threads 4,$(REPORT_LAYOUT)),,$(error the layout command gives no thread count to replace))
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/loop_slack.txt $(foreach corner,$(LOOP_CORNERS),$(REPORTS_DIR)/loop_slack_$(corner).part)
+	status=0; for corner in $(LOOP_CORNERS); do \
+	  LOOP_CORNER=$$corner LOOP_SLACK_FLOOR=$(LOOP_SLACK_FLOOR) $(REPORT_LAYOUT) scripts/report_loop_slack.tcl \
+	    > $(REPORTS_DIR)/loop_slack_$$corner.log 2>&1 || status=1; \
+	  grep -h "^\(PASS\|FAIL\|found\|read [0-9]\)" $(REPORTS_DIR)/loop_slack_$$corner.log; \
+	done; \
+	python3 scripts/loop_slack_summary.py $(REPORTS_DIR)/loop_slack.txt --floor $(LOOP_SLACK_FLOOR) \
+	  --layout "$(ROUTE_DB) with $(ROUTE_DIR)/detail/8_route.spef" \
+	  $(foreach corner,$(LOOP_CORNERS),$(REPORTS_DIR)/loop_slack_$(corner).part) || status=1; \
+	exit $$status
 
 # Checks of every landing
 ci:
@@ -198,20 +245,45 @@ signoff:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(SCAN_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) \
-	  $(BUILD)/check_floorplan $(BUILD)/picture.log
+	  $(BUILD)/check_floorplan
 
 # Project checks on the final netlist
-.PHONY: own_checks check_vt_mix
+.PHONY: own_checks check_vt_mix vt_mix_report clock_gating_report
 
 own_checks: $(FINAL_GDS)
 	$(MAKE) xprop
 	$(MAKE) xprop-netlist XPROP_NETLIST=$(abspath $(FINAL_DIR)/$(TOP).v) XPROP_NETLIST_ARGS=+stitched
 	$(MAKE) equivalence EQ_NETLIST=$(abspath $(FINAL_DIR)/$(TOP).v)
 	$(MAKE) scan-shift
+	$(MAKE) shift_holds
+	python3 tests/test_clamp_constant.py
+	tests/unit/run_lane.sh
+	tests/unit/run_traceback.sh
 	$(MAKE) check_vt_mix
 
 check_vt_mix: $(FINAL_GDS)
-	python3 scripts/check_vt_mix.py $(FINAL_DIR)/$(TOP).v
+	python3 scripts/check_vt_mix.py $(FINAL_DIR)/$(TOP).v $(KIT_LEFS)
+
+vt_mix_report: $(FINAL_DB)
+	mkdir -p $(REPORTS_DIR)
+	python3 scripts/check_vt_mix.py $(FINAL_DIR)/$(TOP).v $(KIT_LEFS) --report $(REPORTS_DIR)/vt_mix.txt
+
+# Clock gating from the final netlist, and the power split of the routed layout
+# Sign-off times power at the typical corner, with the activity of its workload run.
+POWER_CORNER := TT
+POWER_ACTIVITY ?= $(BUILD)/signoff/activity/activity.tcl
+
+clock_gating_report: $(FINAL_DB)
+	$(if $(findstring -threads 4,$(REPORT_LAYOUT)),,$(error the layout command gives no thread count to replace))
+	mkdir -p $(REPORTS_DIR)
+	rm -f $(REPORTS_DIR)/clock_gating.txt $(REPORTS_DIR)/power_$(POWER_CORNER).tsv $(REPORTS_DIR)/power_$(POWER_CORNER).txt
+	POWER_CORNER=$(POWER_CORNER) POWER_ACTIVITY=$(POWER_ACTIVITY) $(REPORT_LAYOUT) scripts/report_power_split.tcl \
+	  > $(REPORTS_DIR)/power_$(POWER_CORNER).log 2>&1; status=$$?; \
+	  grep -h "^\(PASS\|FAIL\|annotated\|read the\)" $(REPORTS_DIR)/power_$(POWER_CORNER).log; \
+	  [ $$status -eq 0 ] || { tail -5 $(REPORTS_DIR)/power_$(POWER_CORNER).log; exit 1; }
+	python3 scripts/report_clock_gating.py $(FINAL_DIR)/$(TOP).v $(KIT_LEFS) --limits signoff/$(TOP).limits.toml \
+	  --power $(REPORTS_DIR)/power_$(POWER_CORNER).tsv --groups $(REPORTS_DIR)/power_$(POWER_CORNER).txt \
+	  --report $(REPORTS_DIR)/clock_gating.txt
 
 # Kept last, so that the build's default goal stays first
 include tools/checks.mk

@@ -1,4 +1,4 @@
-include = ["signoff/bistort_dqe.limits.toml", "signoff/bistort_dqe.layout.toml"]
+include = ["signoff/bistort_dqe.limits.toml", "signoff/bistort_dqe.layout.toml", "signoff/bistort_dqe.faults.toml", "signoff/bistort_dqe.faults_reports.toml"]
 design = "design.json"
 
 # overwrite models of the kit's memories
@@ -29,3 +29,16 @@ scheme = "qualified"
 from = ["u_regs.cross_rdata"]
 to = ["u_reg_port.reg_rdata"]
 reason = "taken on reg_clk only when the synchronized acknowledge rises, and held by the core until the request falls"
+
+# committed hand-off views, written by make views and copied by make release_views
+[[rebuilt]]
+committed = "views/bistort_dqe.lef"
+built = "build/views/bistort_dqe.lef"
+
+[[rebuilt]]
+committed = "views/bistort_dqe_SS.lib"
+built = "build/views/bistort_dqe_SS.lib"
+
+[[rebuilt]]
+committed = "views/bistort_dqe_FF.lib"
+built = "build/views/bistort_dqe_FF.lib"
