@@ -8,8 +8,8 @@ block abuts it in the north-east notch. The ports' behaviour is specified in the
 Bistort-DQE interface, and the floorplan and clocking in the Bistort-DQE block
 plan.
 
-Figures that name a run come from the second whole sign-off run, on the layout
-built at commit 4c233ef. The project overview, section Targets and results, names
+Figures that name a run come from the third whole sign-off run, on the layout
+built at commit 6c17b4a. The project overview, section Targets and results, names
 the run that signs the block off.
 
 Outline
@@ -45,7 +45,7 @@ supply pins are the M9 straps described under Power.
 
 The tables below are generated from the final DEF by ``make pin_table``, and
 their source names the DEF by its SHA-256. The committed tables come from the DEF
-of the second whole sign-off run.
+of the third whole sign-off run.
 
 .. include:: pins.rst
 
@@ -101,7 +101,7 @@ M9 straps under the notch stop 1 um short of it, at y = 114.830 um.
 The transform block may use the whole notch on every layer. It meets the 131
 coefficient pins on M5 at the notch's south side (y = 115.830 um), at the
 positions in the pin table. The block's own wires come as close as 0.031 um to
-the notch's edges (M3, measured on the final GDS of the second whole sign-off
+the notch's edges (M3, measured on the final GDS of the third whole sign-off
 run), so keep your shapes far enough inside the notch that the kit's spacing rules
 hold across its edges, and run the chip's DRC across the boundary.
 
@@ -136,14 +136,14 @@ of that net under it, at the pad's centre height and 6 um above and below it.
      - 12
      - 36, on the straps at x = 47.5, 97.5, 147.5 and 197.5 um
 
-With ideal supplies at these points, the worst static drop in the second whole
+With ideal supplies at these points, the worst static drop in the third whole
 sign-off run was 1.80% on ``VDD`` (12.6 mV at the survivor SRAM of lane 0) and
-1.85% on ``VSS`` (13.0 mV at the first coefficient SRAM of lane 1), against a limit
+1.80% on ``VSS`` (12.6 mV at the first coefficient SRAM of lane 1), against a limit
 of 3% per rail. If your bumps or redistribution layer feed the block at other
 sites or more sparsely, these figures do not hold, and the block's static IR
 analysis must be run again with your feed points.
 
-The block drew 72.5 mW in the second whole sign-off run, at TT in functional mode
+The block drew 70.4 mW in the third whole sign-off run, at TT in functional mode
 over the testbench's workload run (24 blocks of 32x32 coefficients, ``clk`` at
 909 ps). The SRAM macros account for 57.7 mW of this, taken from their typical
 timing view, so the total is an estimate. The switching activity came from a
@@ -190,8 +190,8 @@ within a quarter of the shift period (2.5 ns) of each other throughout shift, as
 the Bistort-DQE interface, section Modes and test, requires. This leaves half of
 the latch's margin to the block's own clock trees and to variation. The block's
 own check is the shift-mode timing with both clocks in phase at its ports, which
-the second whole sign-off run passed with +4.91 ns of setup slack at SS into the
-lockup latch. The skew between the two ports is therefore not in that check, and
+the third whole sign-off run passed with +4.88 ns of setup slack at SS into the
+lockup latch and +4.87 ns of hold slack at SS out of it (+4.90 ns at FF). The skew between the two ports is therefore not in that check, and
 you must show it in the chip's timing.
 
 Resets
@@ -221,9 +221,9 @@ Port timing
 The constraints give the logic outside the block a share of each clock period as
 input and output delays. They count from the mean clock arrival at the block's
 registers rather than from the clock port, so they hold when your flops at the
-other end are clocked at that arrival. In the second whole sign-off run the port
-registers' clock arrived a mean 237 ps after the ``clk`` port and 86 ps after the
-``reg_clk`` port at SS, all within 11 ps of their mean.
+other end are clocked at that arrival. In the third whole sign-off run the port
+registers' clock arrived a mean 230 ps after the ``clk`` port and 81 ps after the
+``reg_clk`` port at SS, all within 8 ps of their mean by sign-off's measure.
 
 .. list-table::
    :header-rows: 1
@@ -294,11 +294,11 @@ not part of the repository.
    * - Placed and routed DEF
      - ``build/final/9_final.def``
    * - Abstract (LEF)
-     - ``build/views/bistort_dqe.lef``
+     - ``build/views/bistort_dqe.lef``, committed as ``views/bistort_dqe.lef``
    * - Timing at SS (0.63 V, 100 C)
-     - ``build/views/bistort_dqe_SS.lib``
+     - ``build/views/bistort_dqe_SS.lib``, committed as ``views/bistort_dqe_SS.lib``
    * - Timing at FF (0.77 V, 0 C)
-     - ``build/views/bistort_dqe_FF.lib``
+     - ``build/views/bistort_dqe_FF.lib``, committed as ``views/bistort_dqe_FF.lib``
    * - Netlist without fillers
      - ``build/views/bistort_dqe.v``
    * - Parasitics
@@ -318,14 +318,12 @@ shift mode with the netlist, the parasitics and the ``shift`` constraints.
 Known limits
 ------------
 
-* The block is not yet signed off. The second whole sign-off run passed every check
-  that applies and failed only on a pending row that the run itself had made stale,
-  and no whole run has been made since.
+* The third whole sign-off run printed SIGNOFF PASS. The project overview,
+  section Release 1.0, gives the release runs.
 * The SRAM macros have typical timing only and no layout (section SRAM macros).
-* The abstract gives the block as a 231.984 x 231.930 um rectangle, and its
-  obstructions cover the whole notch on every layer, M1 to M9 and Pad included,
-  although the GDS has nothing there. Cut the obstructions back to the L before you
-  place the transform block in the notch.
+* The abstract gives the block as a 231.984 x 231.930 um macro, since a LEF size is
+  a rectangle. Its obstructions are cut back to the L (``scripts/trim_abstract.py``
+  in ``make views``), so the notch is free on every layer.
 * The clamp of the start and skip candidates has faults that no result can show,
   which only the RTL's assertions and the model's bound checks cover. Two mutants
   survive within the bars, as the record of the first whole sign-off run explains.

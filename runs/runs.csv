@@ -20,3 +20,7 @@ grid_bumps_notch_fence,403960b,GDS and views,23.1,0.0,4.1,0 (2 in reserve),0,124
 signoff_ir_grid,403960b,"sign-off ir, grid and routing",,,,,0,,,"Static drop 1.80% on VDD and 1.85% on VSS (12.6 and 13.0 mV). Grid 7 of 7. No routing rule fault."
 signoff_slack_grid,403960b,sign-off slack and electrical,27.3,,5.0,,,,,"All 36 slack and 13 electrical items passed, func and shift at SS, TT and FF."
 signoff_second_whole,4c233ef,whole sign-off,27.3,0.0,5.0,0,0,104721,,"28 groups passed; IR 1.85%; only the stale record pending row failed, removed afterwards."
+signoff_timing_shift,4c233ef,sign-off timing groups,27.3,,5.0,,,,,"Shift with both clocks in phase: all timing groups passed, lockup step hold +4.897 ns at FF."
+groute_traceback_gates,f3ee12f,global route,16.2,,5.9,1,,,,"One edge over its tracks at the elbow after the traceback gates; kept out of the corner next."
+route_elbow_keepout,0dc496d,detailed route,22.8,0.0,4.6,0,0,,25842,"Soft 8 x 12 um blockage at the notch's inner corner: no overflow, 4 edges into the reserve."
+signoff_third_whole,6c17b4a,whole sign-off,28.5,0.0,4.5,0,0,105841,18657,"SIGNOFF PASS, 30 groups, --record; IR 1.80%; 70.4 mW; 12 faults caught."

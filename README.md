@@ -9,57 +9,67 @@ are chosen inside the trellis. It is one flat block, `bistort_dqe`, on ASAP7 at
 1.1 GHz (909 ps at SS, 0.63 V, 100 C, 5% OCV), with two trellis lanes
 (`LANES = 2`) and eight SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Placement by unit](doc/layout.png)
 
-The picture shows the final layout of the second whole sign-off run (commit 4c233ef): the L-shaped die of
-232 x 232 um with the 116 x 116 um notch for the forward transform block in the
-north-east, and the eight SRAM macros standing on the south edge.
+The picture shows the placement of the third whole sign-off run's layout (commit
+6c17b4a), drawn by `make picture`: the L-shaped die of 232 x 232 um with the
+116 x 116 um notch for the forward transform block in the north-east, cells
+coloured by unit, and the eight SRAM macros labelled by role. Registers and clock
+gates take their unit from their names; unnamed logic cells take the unit of the
+registers that they drive. The routed view is `doc/layout_routed.png`.
 
-**Status: every check passes, but no run has yet printed SIGNOFF PASS.** The
-second whole sign-off run passed all 28 groups that apply and failed only on a
-pending row (`bistort_dqe:record`) that had become stale once that same run wrote
-`runs/signoff.csv`. The row and the pending file were then removed. A whole run
-after that removal has not been made, so the block is not declared signed off.
+**Status: the third whole sign-off run printed SIGNOFF PASS** on the layout of
+commit 6c17b4a (`runs/signoff_third_whole.rst`):
+
+    SIGNOFF PASS bistort_dqe: 30 passed; not applicable: frozen, antenna, levels, record
+
+That run wrote the record (`runs/signoff.csv`), so it compared no figure with it.
+The fresh-clone `make signoff` and the release run are listed under Release 1.0
+below.
 
 ## RTL freeze
 
-The RTL is frozen at this commit. After freeze an RTL change needs a reason from a
-report, a review or a failing test. The outline is fixed with it: a bounding box of
-231.984 x 231.930 um, a notch of 115.992 x 116.100 um in the north-east corner, an
-L-shaped core of 39,340 um2, and 65.5% utilization of that core after routing
-(`make check_floorplan`). The open misses are in the layout, not in the RTL.
+The RTL was frozen at commit 8a97bf2 with the outline. One change was made after
+freeze, with the clock gating report as its reason: the traceback units gained four
+clock gates (`runs/closure_findings.rst`). The outline is fixed: a bounding box of
+231.984 x 231.930 um (the locked goal of at most 53,805 um2), a notch of
+115.992 x 116.100 um in the north-east corner, and an L-shaped core of 39,340 um2.
 
 ## Targets and results
 
-Figures come from the second whole sign-off run (`runs/signoff_second_whole.rst`),
-on the layout built by `make finish views` at commit 4c233ef, unless the row names
-another source.
+Figures come from the third whole sign-off run (`runs/signoff_third_whole.rst`),
+on the layout that `make finish views` built at commit 6c17b4a, unless the row
+names another source.
 
 | Target (specification) | Result | Status |
 |---|---|---|
-| Core clock 909 ps at SS with OCV, setup | +27.3 ps worst slack (func, SS) | met |
-| Hold at FF and SS, 8 ps uncertainty | +5.0 ps (FF), +14.2 ps (SS) | met |
-| Scan shift at 100 MHz, setup and hold | +4.91 ns setup (SS), hold met at every corner | met |
-| ACS loop in one cycle, no exception | +73.7 ps ACS path, +38.8 ps template-to-rate path at SS (`make loop_slack`, `runs/route_clean.rst`, earlier layout) | met |
+| Core clock 909 ps at SS with OCV, setup | +28.5 ps worst slack (func, SS) | met |
+| Hold at FF and SS, 8 ps uncertainty | +4.5 ps (FF), +14.9 ps (SS) | met |
+| Scan shift at 100 MHz, setup and hold, both clocks in phase | +4.88 ns setup (SS); chain 0's lockup step +4.90 ns hold (FF) | met |
+| ACS loop in one cycle, no exception | +65.6 ps ACS, +43.5 ps template-to-rate at SS (`make loop_slack`) | met |
 | Lane cycles a 32x32 block, at most 1,400 | 1,190 (`FIGURE lane_block_cycles`, workload run) | met |
-| Static IR drop, at most 3% per rail | 1.80% VDD, 1.85% VSS | met |
+| Static IR drop, at most 3% per rail | 1.80% VDD, 1.80% VSS (12.6 mV each) | met |
 | Router DRC | 0 | met |
 | DRC and LVS decks | passed (no class beyond a stock block's) | met |
-| SLVT at most 32% of cells | 16.8% (`scripts/check_vt_mix.py` on the final netlist, clean CI run) | met |
+| SLVT at most 32% of cells | 16.1% of 119,879 cells (`make vt_mix_report`, taps and macros left out) | met |
 | 16 balanced scan chains | 16 chains of 1,323 and 1,324 flops, shift simulation passes | met |
-| About 80,000 placed instances | 118,901 placed cells at the smallest accepted lane count | see below |
+| About 80,000 placed instances | 119,879 placed cells at the smallest accepted lane count | see below |
+| Starting utilization 62% of the L | 62.0% at the start of placement, 65.7% after routing (`make utilization`) | met |
+| Die area, at most 53,805 um2 | 53,804 um2 | met |
 | Coverage, 90% of lines and branches | 100% and 100% | met |
-| Mutants, 26 of 30 and 14 of 20 | 96.7% and 95.0% caught | met |
-| Equivalence of the last netlist | proved (sign-off run and `make equivalence`) | met |
-| Starting utilization 62% of the L | 65.5% of the L-shaped core after routing | within the flow's tolerance |
-
-`.ci/run` (`make ci`) passed from a clean clone of commit 4cef631 with an empty
-home, in 12.7 minutes.
+| Mutants, 26 of 30 and 14 of 20 | 96.7% and 90.0% caught | met |
+| Equivalence of the last netlist | proved (sign-off and `make equivalence`) | met |
+| Power at the workload | 70.4 mW at TT (macros 57.7 mW, clock tree 3.2 mW) (macros from their typical view, an estimate) | reported |
 
 The lane count is the specification's sizing parameter (2 to 5). One lane
 synthesizes to about 50,000 cells, so two lanes are the nearest to 80,000 placed
 instances and the largest count that one sign-off run fits
 (`runs/synth_four_lanes_first.rst`). The macro count follows as 3 x LANES + 2 = 8.
+
+The sign-off groups that do not apply, with the report's reasons: `antenna` (the
+kit has no antenna rules), `frozen` (the configuration freezes nothing, since no
+ECO was made) and `levels` (no macro is a hardened block, the block is one flat
+level).
 
 ## Building and testing
 
@@ -73,12 +83,16 @@ sign-off on the placed design, and the project's own checks (`make own_checks`).
 
 | Target | What it does |
 |---|---|
-| `make place`, `make route`, `make finish`, `make views` | Synthesis to placement, routing, GDS, hand-off views (LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/` |
-| `make own_checks` | Four-state reset simulation on RTL and final netlist, equivalence, scan shift through all chains, Vt mix |
-| `make check_floorplan`, `make clock_tree`, `make loop_slack` | Floorplan and chain check, clock skew and insertion delay, ACS loop slack at SS and FF |
+| `make place`, `make route`, `make finish`, `make views` | Synthesis to placement, routing, GDS, hand-off views in `build/` |
+| `make release_views` | Copies the LEF and both Liberty views to `views/`, which sign-off compares with fresh ones |
+| `make own_checks` | Four-state reset simulation on RTL and final netlist, equivalence, scan shift through all chains, shift-mode hold exceptions, clamp constant, lane and traceback unit benches, Vt mix |
+| `make check_floorplan`, `make utilization` | Floorplan and chain check, utilization at the start of placement and after routing |
+| `make clock_tree`, `make loop_slack`, `make shift_holds` | Skew against the plan's budgets, ACS loop slack by lane and state at SS and FF, proof of the shift-mode hold exceptions |
+| `make vt_mix_report`, `make clock_gating_report` | Vt mix by unit, clock gating by unit and the workload's power split (after a sign-off run, whose activity it reads), in `build/reports/` |
+| `make picture`, `make pin_table` | The layout pictures and the integration notes' pin table, from the final DEF |
 | `make signoff` | Everything from a clean checkout, then the whole sign-off run |
 | `make -f tests/tb/Makefile run` | The top-level testbench, all eleven runs in Verilator |
-| `tests/unit/run_lane.sh` | The lane's unit bench over every case |
+| `tests/unit/run_lane.sh`, `tests/unit/run_traceback.sh` | The lane's and the traceback's unit benches |
 | `python3 model/test_model.py`, `python3 model/bounds.py` | Reference model checks and the compare-window bounds |
 
 The project needs the `signoff` command, which is the sign-off of record, and the
@@ -93,20 +107,26 @@ and KLayout are used as installed. `build/` can be a link to a folder elsewhere.
 | `doc/plan.rst` | The specification: function bit for bit, widths and compare bounds, clocking, floorplan |
 | `doc/interface.rst` | Ports, header and summary layouts, registers, request ordering, resets |
 | `doc/design_review.rst` | Review findings with their fixes and covering tests |
+| `doc/integration.rst`, `doc/pins.rst` | Integration notes for the chip team, with the generated pin table |
+| `views/` | Committed abstract and timing views (generated by `make views`, copied by `make release_views`) |
 | `rtl/` | Verilog, one module per file (`rtl/files.f`) |
 | `model/` | Bit-exact reference model and case generator |
-| `tests/` | Testbench, unit benches, generated cases, SRAM overwrite models, reset, scan and floorplan checks |
+| `tests/` | Testbench, unit benches, generated cases, SRAM overwrite models, reset, scan and floorplan checks, planted faults (`tests/faults/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `Makefile` | Layout scripts by stage and the project's checks |
-| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `signoff/` | Sign-off configuration, locked limits, planted faults |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Known limits
 
-- No whole run has printed SIGNOFF PASS yet (above).
-- The SRAM timing views are typical only, so paths through the macros are estimates,
-  and the macros have no layout in the kit, so DRC and LVS take them as their LEF pins.
+- The SRAM timing views are typical only, so paths through the macros and their
+  power are estimates, and the macros have no layout in the kit, so DRC and LVS
+  take them as their LEF pins.
 - The clamp of the start and skip candidates has faults that no result can show
-  (an under-clamp or a reference one position off), which only the RTL's
-  assertions and the model's bound checks cover (`tests/cases/README.rst`).
+  (an under-clamp, a reference one position off, or a K of 2^21, since every
+  ordinary candidate lies within 786,429 of the reference). The RTL's assertions,
+  the model's bound checks and `tests/test_clamp_constant.py` cover them.
 - Two mutants survive within the bars; `runs/signoff_first_whole.rst` gives why.
+- The global skew of `clk` at SS is 97.7 ps against the flow's limit of 100 ps.
+  Every local budget holds with margin (`runs/closure_findings.rst`).
+- Hold at FF is +4.5 ps, on paths with no logic (ports, SRAM write data, scan links).
