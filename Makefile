@@ -169,6 +169,12 @@ picture: $(FINAL_DB)
 	python3 scripts/layout_picture.py units $(PICTURE_DEF) $(PICTURE_PNG)
 	python3 scripts/layout_picture.py routed $(PICTURE_DEF) $(PICTURE_ROUTED_PNG)
 
+# Copy the hand-off reports into the integration notes
+.PHONY: handoff_reports
+handoff_reports: vt_mix_report loop_slack clock_gating_report
+	mkdir -p doc/reports
+	cp $(BUILD)/reports/vt_mix.txt $(BUILD)/reports/loop_slack.txt $(BUILD)/reports/clock_gating.txt doc/reports/
+
 # Pin table for the integration notes
 .PHONY: pin_table
 pin_table: $(FINAL_DB)

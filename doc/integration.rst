@@ -315,6 +315,29 @@ without the inputs' driving cell, since a timing model would otherwise count the
 clock port's driver into every arc. They cover functional mode only, so time
 shift mode with the netlist, the parasitics and the ``shift`` constraints.
 
+Reports
+-------
+
+The final Vt mix, the ACS loop slack and the clock gating reports of the signed-off
+layout are committed in ``doc/reports/`` as ``make handoff_reports`` copied them from
+``build/reports/``. Each names its generator and input at its top. The SLVT share is
+16.1% of 119,879 cells, against 32% (taps and SRAM macros left out). Every loop path
+meets timing at SS and FF without an exception, and 96.3% of the registers are behind
+a clock gate.
+
+.. include:: reports/vt_mix.txt
+   :literal:
+   :end-line: 15
+
+The loop slack report's worst path of each kind:
+
+.. include:: reports/loop_slack.txt
+   :literal:
+   :start-after: Worst of each kind
+   :end-before: Worst local skew
+
+Each of these paths is given in full in ``doc/reports/loop_slack.txt``.
+
 Known limits
 ------------
 
