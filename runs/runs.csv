@@ -24,3 +24,5 @@ signoff_timing_shift,4c233ef,sign-off timing groups,27.3,,5.0,,,,,"Shift with bo
 groute_traceback_gates,f3ee12f,global route,16.2,,5.9,1,,,,"One edge over its tracks at the elbow after the traceback gates; kept out of the corner next."
 route_elbow_keepout,0dc496d,detailed route,22.8,0.0,4.6,0,0,,25842,"Soft 8 x 12 um blockage at the notch's inner corner: no overflow, 4 edges into the reserve."
 signoff_third_whole,6c17b4a,whole sign-off,28.5,0.0,4.5,0,0,105841,18657,"SIGNOFF PASS, 30 groups, --record; IR 1.80%; 70.4 mW; 12 faults caught."
+release_fresh_clone,fa18ccb,whole sign-off from a fresh clone,28.5,0.0,4.5,0,0,105841,18657,"make signoff with an empty build: SIGNOFF PASS, record 16 of 16, views byte-equal to the committed ones."
+release_1_0,09256c7,whole sign-off with --release,28.5,0.0,4.5,0,0,105841,18657,"SIGNOFF PASS, 31 passed, nothing pending."

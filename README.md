@@ -15,17 +15,14 @@ The picture shows the placement of the third whole sign-off run's layout (commit
 6c17b4a), drawn by `make picture`: the L-shaped die of 232 x 232 um with the
 116 x 116 um notch for the forward transform block in the north-east, cells
 coloured by unit, and the eight SRAM macros labelled by role. Registers and clock
-gates take their unit from their names; unnamed logic cells take the unit of the
+gates take their unit from their names. Unnamed logic cells take the unit of the
 registers that they drive. The routed view is `doc/layout_routed.png`.
 
-**Status: the third whole sign-off run printed SIGNOFF PASS** on the layout of
-commit 6c17b4a (`runs/signoff_third_whole.rst`):
-
-    SIGNOFF PASS bistort_dqe: 30 passed; not applicable: frozen, antenna, levels, record
-
-That run wrote the record (`runs/signoff.csv`), so it compared no figure with it.
-The fresh-clone `make signoff` and the release run are listed under Release 1.0
-below.
+**Status: signed off, released as 1.0.** The third whole sign-off run printed
+SIGNOFF PASS on the layout of commit 6c17b4a and wrote the record
+(`runs/signoff_third_whole.rst`). A fresh-clone `make signoff` of commit fa18ccb and
+the release run on commit 09256c7 printed SIGNOFF PASS as well, with every figure
+equal to the record (Release 1.0 below).
 
 ## RTL freeze
 
@@ -70,6 +67,45 @@ The sign-off groups that do not apply, with the report's reasons: `antenna` (the
 kit has no antenna rules), `frozen` (the configuration freezes nothing, since no
 ECO was made) and `levels` (no macro is a hardened block, the block is one flat
 level).
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. The release run was made on commit 09256c7, and the
+tagged commit adds only this section and the release record to it.
+
+From a fresh clone of commit fa18ccb with an empty `build/`, `make signoff`
+rebuilt every result, ran the project's own checks and the whole sign-off
+(`runs/release_1_0.rst`):
+
+    SIGNOFF PASS bistort_dqe: 30 passed; not applicable: lock, frozen, antenna, levels
+
+On commit 09256c7, on the build of the third whole run (whose final DEF and views
+are byte-equal to the fresh clone's), `signoff run signoff/bistort_dqe.toml
+--release` printed:
+
+    SIGNOFF PASS bistort_dqe: 31 passed; not applicable: frozen, antenna, levels
+
+The targets table above gives the third whole run's figures, which the fresh
+clone's run repeated exactly (record check 16 of 16). The fresh clone has no locked
+folder beside it, so its lock check did not apply; the third whole run and the
+release run compared the lock.
+
+| Hand-off item | Where it is |
+|---|---|
+| GDS, with the kit's cell layouts merged (the SRAMs are empty cells, as the kit provides them) | `build/final/bistort_dqe.gds`, by `make finish` |
+| Abstract (LEF), obstructions cut back to the L | `views/bistort_dqe.lef` (committed), `build/views/bistort_dqe.lef` |
+| Liberty timing models at SS and FF | `views/bistort_dqe_SS.lib`, `views/bistort_dqe_FF.lib` (committed), `build/views/` |
+| Final netlist, SPEF | `build/views/bistort_dqe.v`, `build/views/bistort_dqe.spef`, by `make views` |
+| Constraints of each mode, every value resolved | `build/views/bistort_dqe_func.sdc`, `build/views/bistort_dqe_shift.sdc` |
+| Vt mix report | `build/reports/vt_mix.txt`, by `make vt_mix_report` |
+| ACS loop slack report | `build/reports/loop_slack.txt`, by `make loop_slack` |
+| Clock gating and power split | `build/reports/clock_gating.txt`, by `make clock_gating_report` |
+| Integration notes and pin table | `doc/integration.rst`, `doc/pins.rst` |
+
+GDS, netlist and SPEF stay out of the repository. Their sizes and SHA-256 sums
+from the release build are in `runs/release_1_0.rst`.
+
+What stays open is listed under Known limits.
 
 ## Building and testing
 
