@@ -63,6 +63,10 @@ synthesizes to about 50,000 cells, so two lanes are the nearest to 80,000 placed
 instances and the largest count that one sign-off run fits
 (`runs/synth_four_lanes_first.rst`). The macro count follows as 3 x LANES + 2 = 8.
 
+`.ci/run` (`make ci`) passed from a fresh clone of commit 09256c7 with a private
+empty home in 16.3 minutes. The commits after it change only this README and the
+release record.
+
 The sign-off groups that do not apply, with the report's reasons: `antenna` (the
 kit has no antenna rules), `frozen` (the configuration freezes nothing, since no
 ECO was made) and `levels` (no macro is a hardened block, the block is one flat
