@@ -60,5 +60,9 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(gds_file)
+# Write without time stamps, so that equal DEFs give equal files
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(gds_file, save_options)
 print(f"wrote {gds_file} with {merged.cells()} cells", flush=True)
