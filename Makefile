@@ -238,8 +238,15 @@ ci:
 	python3 scripts/check_floorplan.py $(ROUTE_DEF) flow/settings.tcl
 	signoff run $(CONFIG) --early $(STITCH_DEF) --out $(BUILD)/signoff_early
 	$(MAKE) own_checks
+	$(MAKE) eco_source
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_1_1
+	$(MAKE) eco_route
+	$(ECO_ROUTE_CHECK) $(ECO_ROUTE_DIR)/detail
 
-# Everything from a clean checkout, then the whole sign-off
+# Everything from a clean checkout, then the whole sign-off of 1.0 and of 1.1
+# SIGNOFF_FLAGS can add --release or --record to both runs.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) clean
 	$(MAKE) finish views
@@ -247,11 +254,13 @@ signoff:
 	$(MAKE) check_floorplan clock_tree loop_slack
 	python3 scripts/check_floorplan.py $(ROUTE_DEF) flow/settings.tcl
 	$(MAKE) own_checks
-	signoff run $(CONFIG) --out $(BUILD)/signoff
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+	$(MAKE) eco eco_checks
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(SCAN_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) \
-	  $(BUILD)/check_floorplan
+	  $(BUILD)/check_floorplan $(BUILD)/eco
 
 # Project checks on the final netlist
 .PHONY: own_checks check_vt_mix vt_mix_report clock_gating_report
@@ -290,6 +299,94 @@ clock_gating_report: $(FINAL_DB)
 	python3 scripts/report_clock_gating.py $(FINAL_DIR)/$(TOP).v $(KIT_LEFS) --limits signoff/$(TOP).limits.toml \
 	  --power $(REPORTS_DIR)/power_$(POWER_CORNER).tsv --groups $(REPORTS_DIR)/power_$(POWER_CORNER).txt \
 	  --report $(REPORTS_DIR)/clock_gating.txt
+
+# Release 1.1, a functional ECO on the 1.0 routed database
+# The RTL and testbench changes are patches applied to a copy in the build folder.
+# The copy is synthesized only as the reference of the equivalence checks, and the
+# ECO stage edits the 1.0 routed database. The stages after it are the 1.0 ones,
+# run with the ECO's build folder.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_RTL_LIST := $(ECO_SRC)/rtl/files.f
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_ROUTE_DB := $(ECO_ROUTE_DIR)/8_route.odb
+ECO_FINAL_DIR := $(ECO_DIR)/final
+ECO_FINAL_DEF := $(ECO_FINAL_DIR)/9_final.def
+ECO_CONFIG := signoff/$(TOP)_1_1.toml
+ECO_MAKE := $(MAKE) BUILD=$(ECO_DIR) -o $(abspath $(ECO_ROUTE_DB)) -o $(ECO_ROUTE_DB)
+ECO_CHECKS := CHECK_BUILD=$(abspath $(ECO_DIR))/checks
+ECO_ROUTE_CHECK := python3 scripts/check_route.py --pending signoff/pending --name $(TOP)_1_1 --log $(ECO_ROUTE_DIR)/eco.log
+ECO_PICTURE_PNG ?= doc/layout_1_1.png
+
+.PHONY: eco eco_source eco_synth eco_route eco_views eco_checks eco_picture eco_release_views
+
+eco: eco_views
+eco_source: $(ECO_RTL_LIST)
+eco_synth: $(ECO_NETLIST)
+eco_route: $(ECO_ROUTE_DB)
+
+# Patched copy of the RTL and the testbench
+$(ECO_DIR)/source.stamp: FORCE
+	@$(STAMP) $@ --list $(RTL_LIST) tests/tb/bistort_dqe_tb.sv eco/rtl.patch eco/tb.patch
+
+$(ECO_RTL_LIST): $(ECO_DIR)/source.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl $(ECO_SRC)/rtl
+	cp -r tests/tb $(ECO_SRC)/tests/tb
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
+	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/tb.patch
+	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' $(RTL_LIST) > $@
+
+# Synthesis of the patched RTL, the reference for equivalence
+$(ECO_DIR)/synth/inputs.stamp: $(ECO_RTL_LIST) FORCE
+	@$(STAMP) $@ --text "$(SYNTHESIS)" --text "$(SYNTHESIS_VERSION)" --list $(ECO_RTL_LIST) \
+	  tools/synth.tcl $(SETTINGS) constraints/bistort_dqe_func.sdc
+
+$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.stamp
+	$(SYNTHESIS) $(ECO_RTL_LIST) $(ECO_DIR)/synth > $(ECO_DIR)/synth/synth.log 2>&1 || (tail -20 $(ECO_DIR)/synth/synth.log; exit 1)
+
+# ECO stage on the 1.0 routed database
+$(ECO_ROUTE_DIR)/inputs.stamp: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(LAYOUT_TEXT) flow/eco_1_1.tcl $(LAYOUT_LATE) $(ROUTE_DB)
+
+$(ECO_ROUTE_DB): $(ECO_ROUTE_DIR)/inputs.stamp
+	ECO_BUILD=$(ECO_DIR) $(LAYOUT) flow/eco_1_1.tcl > $(ECO_ROUTE_DIR)/eco.log 2>&1 || (tail -20 $(ECO_ROUTE_DIR)/eco.log; exit 1)
+	@grep -h "^\(lanes found\|lane [0-9]\|any_free\|stitched\|chains\|repair added\|added\)" $(ECO_ROUTE_DIR)/eco.log
+	@cat $(ECO_ROUTE_DIR)/detail/summary.txt
+
+# Fill, GDS and views of the ECO, by the 1.0 stages
+eco_views: $(ECO_NETLIST) $(ECO_ROUTE_DB)
+	$(ECO_MAKE) finish views
+
+eco_release_views: eco_views
+	mkdir -p views
+	cp $(ECO_DIR)/views/$(TOP).lef views/$(TOP)_1_1.lef
+	cp $(ECO_DIR)/views/$(TOP)_SS.lib views/$(TOP)_1_1_SS.lib
+	cp $(ECO_DIR)/views/$(TOP)_FF.lib views/$(TOP)_1_1_FF.lib
+
+eco_picture: eco_views
+	python3 scripts/layout_picture.py eco $(ECO_FINAL_DEF) $(ECO_PICTURE_PNG) --cells $(ECO_DIR)/eco_cells.txt
+
+# Own checks of the ECO layout
+eco_checks: eco_views
+	$(ECO_ROUTE_CHECK) $(ECO_ROUTE_DIR)/detail
+	python3 scripts/check_floorplan.py $(ECO_DIR)/route/8_route.def flow/settings.tcl
+	python3 scripts/report_utilization.py flow/settings.tcl start=$(FLOORPLAN_DIR)/3_grid.def \
+	  placed=$(PLACE_DEF) routed=$(ECO_FINAL_DEF)
+	$(ECO_MAKE) clock_tree loop_slack check_vt_mix shift_holds
+	test -f $(REPORTS_DIR)/loop_slack.txt || $(MAKE) loop_slack
+	python3 scripts/compare_loop_slack.py $(REPORTS_DIR)/loop_slack.txt $(ECO_DIR)/reports/loop_slack.txt
+	$(MAKE) $(ECO_CHECKS) xprop XPROP_RTL_LIST=$(abspath $(ECO_RTL_LIST))
+	$(MAKE) $(ECO_CHECKS) xprop-netlist XPROP_NETLIST=$(abspath $(ECO_FINAL_DIR)/$(TOP).v) XPROP_NETLIST_ARGS=+stitched
+	$(MAKE) eco_scan_shift
+
+# Scan shift through every chain of the ECO netlist, new flops included
+.PHONY: eco_scan_shift
+eco_scan_shift:
+	$(MAKE) $(ECO_CHECKS) scan-shift SCAN_NETLIST=$(abspath $(ECO_FINAL_DIR)/$(TOP).v) \
+	  SCAN_REPORT=$(abspath $(ECO_DIR)/scan/chains.rpt)
 
 # Kept last, so that the build's default goal stays first
 include tools/checks.mk

@@ -1,0 +1,29 @@
+include = ["signoff/bistort_dqe.limits.toml", "signoff/bistort_dqe.modes.toml", "signoff/bistort_dqe_1_1.faults.toml"]
+name = "bistort_dqe_1_1"
+design = "eco/design.json"
+
+# release 1.1: the RTL patched in the build folder, and the ECO on the 1.0 routed database
+# The patched RTL is synthesized only as the reference of the equivalence checks.
+[files]
+synth = "build/eco/synth/bistort_dqe.v"
+def = "build/eco/final/9_final.def"
+gds = "build/eco/final/bistort_dqe.gds"
+
+# the ECO adds cells in free sites and moves no cell of the 1.0 layout
+[frozen]
+start = "build/final/9_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is a functional ECO on the 1.0 routed database"
+
+# the ECO's own bounds, from the plan's count of the change (section Change 1.1, ECO)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 0
