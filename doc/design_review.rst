@@ -107,3 +107,34 @@ the reference model's checks, and the run records in ``runs/``.
      - The ``shift`` constraints dropped every hold check between ``clk`` and ``reg_clk``, so chain 0's step from its last ``reg_clk`` flop through ``scan_lockup_0`` into its first ``clk`` flop, the path the lockup latch exists for, was timed in no mode.
      - Both clock ports are driven in phase from one shift clock (the interface description, section Modes and test), and the ``shift`` constraints keep setup and hold between the clocks. Only the 45 D pins of the handshake-held word, whose flops take their scan input in shift, and the request synchronizer's first stage drop their hold check, each by endpoint.
      - Sign-off's ``shift`` timing at SS, TT and FF, and ``make shift_holds``, which proves the scan enable held high at every excepted scan flop and the lockup step still timed.
+
+Release 1.1
+-----------
+
+The rows below were found in a review of the plan for release 1.1 (Bistort-DQE
+block plan, section Change 1.1) against the 1.0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E-1
+     - high
+     - Dispatch loads ``ready`` from a lane choice one cycle older than the choice that the next header takes. With lane 1 chosen last and full and lane 0 free, a write of ``lane_off[0]`` that takes effect at edge E0 makes the choice fall back to the full lane 1 at E1 while ``ready`` stays 1. A header at E2 then overwrites a block that lane 1 holds and leaves an order entry that never completes.
+     - A header is ready only while the lane that it would take is on and free in the same cycle. The header condition that loads ``ready`` includes ``~lane_off[next_lane]``, and the lane choice leaves off lanes out. A header accepted at E1 can still go to lane 0, which has a free buffer.
+     - ``+test=lane_off`` (each ``lane_off`` bit set and cleared at every phase of header acceptance, with the other lane full and empty, checking order and contents), and the lane's assertion in every run that no block starts without a free buffer.
+   * - E-2
+     - high
+     - A two-bit ``lane_busy`` count wraps at four, and a lane can hold five blocks.
+     - The count has three bits a lane. The places that hold a block are listed in the interface description, section Lane control.
+     - ``+test=lane_off`` (each lane filled to five blocks with ``lvl_ready`` and then ``sum_ready`` held low, STATUS read at each step, then drained).
+   * - E-3
+     - medium
+     - A CONTROL write acknowledged as ``rst_n`` falls can raise ``reg_ack`` while the core reset clears ``lane_off``, so the first header after the reset can go to the lane that the write turned off. Every core reset turns all lanes on.
+     - A ``lane_off`` write is guaranteed to keep headers from its lanes only until the next core reset. The interface states that a core reset clears CONTROL and that software writes CONTROL again after each core reset.
+     - ``+test=reset_core`` and ``+test=reset_both``, extended with a CONTROL write of ``lane_off`` at every phase of the start of the core reset. A write that is let finish while the ports close gives only outcomes that the interface allows, so no run can see that fault.

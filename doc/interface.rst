@@ -1,9 +1,15 @@
 Bistort-DQE interface
 =====================
 
-This document specifies what is seen at the ports and registers of ``bistort_dqe``.
-It is complete enough to verify the block from. The function that turns
-coefficients into levels is defined in the Bistort-DQE block plan.
+This document specifies what is seen at the ports and registers of ``bistort_dqe``
+in releases 1.0 and 1.1. It is complete enough to verify the block from. The
+function that turns coefficients into levels is defined in the Bistort-DQE block
+plan.
+
+Release 1.1 lets you turn individual lanes off for dispatch and shows which lanes still
+hold blocks. Ports, clocks and timing are the same in both releases, and the
+registers differ only as listed in Register port. Text that names no release
+applies to both.
 
 Ports
 -----
@@ -180,12 +186,13 @@ header is expected is accepted and dropped.
      -
      - Ignored
 
-A header is accepted when a lane has a free coefficient buffer, the ``hold`` bit of
-CONTROL is 0 and no rate-table access is waiting. Where a header is expected,
-``coef_ready`` waits for these conditions whatever ``coef_head`` is, so a stray beat
-is dropped only when a header could have been accepted. Dispatch takes lanes in
-round-robin order and passes over a lane with no free buffer. It writes 64 bits a
-cycle, so ``coef_ready`` is high at most every other cycle during a block.
+A header is accepted when a lane that is on has a free coefficient buffer, the
+``hold`` bit of CONTROL is 0 and no rate-table access is waiting. Where a header is
+expected, ``coef_ready`` waits for these conditions whatever ``coef_head`` is, so a
+stray beat is dropped only when a header could have been accepted. Dispatch takes
+lanes in round-robin order and passes over a lane that is off or has no free
+buffer. It writes 64 bits a cycle, so ``coef_ready`` is high at most every other
+cycle during a block. In release 1.0 every lane is on.
 
 Level and summary output
 ------------------------
@@ -248,18 +255,18 @@ is valid while ``reg_ack`` is high after a read. An access takes about four
    * - 0x000
      - ID
      - RO
-     - 0xD9E0_0n01
-     - [31:16] 0xD9E0, [11:8] LANES (n), [7:0] version 0x01
+     - 0xD9E0_0n01 (1.0), 0xD9E0_0n02 (1.1)
+     - [31:16] 0xD9E0, [11:8] LANES (n), [7:0] version
    * - 0x001
      - CONTROL
      - RW
      - 0
-     - [0] ``hold``: no further header is accepted while it is 1. Other bits read 0
+     - [0] ``hold``, [8+l] ``lane_off[l]`` (1.1). Other bits read 0
    * - 0x002
      - STATUS
      - RO
-     -
-     - [0] ``idle``: no block in flight. [1] ``rate_busy``: an accepted block awaits or undergoes its rate load, so a rate-table access would wait. [15:8] blocks in flight (accepted and summary not yet transferred). Other bits read 0
+     - 0x0000_0001
+     - [0] ``idle``, [1] ``rate_busy``, [15:8] blocks in flight, [16+l] ``lane_busy[l]`` (1.1). Other bits read 0
    * - 0x003
      - BLOCKS_IN
      - RO
@@ -284,6 +291,111 @@ Rate class ``c`` uses table ``c >> 2``, words ``(c & 3) * 64`` to ``(c & 3) * 64
 Bits ``16(e&3)+15:16(e&3)+12`` are stored but not used. The entry numbers are
 defined in the plan (Rates).
 
+.. list-table:: CONTROL and STATUS fields
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - CONTROL
+     - 0
+     - ``hold``
+     - RW
+     - 0
+     - No further header is accepted while it is 1
+   * - CONTROL
+     - 8+l, l < LANES
+     - ``lane_off[l]``
+     - RW
+     - 0
+     - Dispatch gives lane l no new block while it is 1
+   * - STATUS
+     - 0
+     - ``idle``
+     - RO
+     - 1
+     - No block in flight
+   * - STATUS
+     - 1
+     - ``rate_busy``
+     - RO
+     - 0
+     - An accepted block awaits or undergoes its rate load, so a rate-table access would wait
+   * - STATUS
+     - 15:8
+     - in flight
+     - RO
+     - 0
+     - Blocks accepted whose summary has not yet been transferred
+   * - STATUS
+     - 16+l, l < LANES
+     - ``lane_busy[l]``
+     - RO
+     - 0
+     - Lane l holds a block that was accepted and whose summary has not been transferred
+
+.. list-table:: Register bits that differ between releases
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Release 1.0
+     - Release 1.1
+   * - ID
+     - 7:0
+     - Version 0x01
+     - Version 0x02
+   * - CONTROL
+     - 8+l, l < LANES
+     - Read 0, writes ignored
+     - ``lane_off[l]``
+   * - STATUS
+     - 16+l, l < LANES
+     - Read 0
+     - ``lane_busy[l]``
+
+At LANES = 2, ID reads 0xD9E0_0201 in 1.0 and 0xD9E0_0202 in 1.1, ``lane_off`` is
+CONTROL[9:8] and ``lane_busy`` is STATUS[17:16]. Software written for 1.0 that sets
+CONTROL bits other than ``hold`` turns lanes off in 1.1.
+
+Lane control
+------------
+
+In release 1.1 each lane can be turned off for dispatch. While ``lane_off[l]`` is 1,
+dispatch gives lane l no new block and passes over it as it passes over a full
+lane. A block that the lane already holds runs to the end, and blocks still leave
+in the order their headers were accepted. With every lane off no header is
+accepted. ``hold`` and ``lane_off`` act independently. One CONTROL write sets both,
+so write the ``hold`` value you want together with the lane bits.
+
+No header accepted after ``reg_ack`` of a CONTROL write has risen, and before the
+next core reset, goes to a lane that the write turned off. A lane that is turned
+on again takes blocks from the next choice of dispatch on. To empty a lane, set its
+``lane_off`` bit, wait for ``reg_ack`` and read STATUS until ``lane_busy[l]`` is 0.
+The lane then stays empty until it is turned on again.
+
+A core reset clears CONTROL and ``lane_busy``, so every lane is on after it. A
+register-port reset alone leaves both. You must write CONTROL again after each core
+reset while the coefficient source is held off, because the first header after a
+core reset can go to any lane, and a CONTROL write acknowledged while a core reset
+begins may be lost with it.
+
+``lane_busy[l]`` is 1 from the cycle after a header for lane l is accepted to the
+cycle after the summary of the last block that the lane holds is transferred. A
+lane holds each of its blocks in one of these places, one block to a place:
+
+* each of its two coefficient buffers, while the block is written, waits or runs
+  its forward pass
+* the hand-off to the traceback, once the forward pass has ended
+* the traceback
+* the output merge, where the summary waits to be transferred
+
+A lane therefore holds at most five blocks, and only the lane at the head of the
+output order can hold the fifth.
+
 Requests that meet
 ------------------
 
@@ -306,6 +418,14 @@ Requests that meet
      - Never meet. A lane starts a forward pass after the traceback of its previous block has read the memory
    * - Two lanes with finished blocks
      - Output follows the order of header acceptance
+   * - A CONTROL write of ``lane_off`` and a header in the same cycle or the cycles around it (1.1)
+     - A header accepted before the write takes effect in the core, or in the cycle after, may go to a lane that the write turns off, into a free buffer. No header accepted after ``reg_ack`` has risen goes to such a lane
+   * - A CONTROL write of ``lane_off`` and a full lane (1.1)
+     - An off lane is passed over like a full one. A full lane that is turned off keeps its blocks and finishes them
+   * - A CONTROL write and a core reset (1.1)
+     - The write may be lost. After the reset CONTROL reads 0, every lane is on and ``lane_busy`` reads 0
+   * - Every lane off with blocks in flight (1.1)
+     - The blocks in flight finish and their summaries leave in order. No header is accepted. Each ``lane_busy`` bit falls as its lane drains, and ``idle`` rises after the last summary has been transferred
 
 Resets
 ------

@@ -620,3 +620,105 @@ The power grid uses M1 and M2 rails, M5 and M6 straps, M7 straps at a wide pitch
 and M8 and M9 for power only. Signals route on M2 to M7. The IR analysis feeds each
 rail at bump sites assumed every 50 um in each direction, as points on the M9
 straps under each 16 um pad. Static drop must stay within 3% per rail.
+
+Change 1.1
+----------
+
+Release 1.1 is a functional ECO on the routed 1.0 database. It adds two register
+fields for each lane, ``lane_off``, which keeps dispatch from giving the lane new
+blocks, and ``lane_busy``, which shows that the lane holds a block. ID reads
+version 0x02. The fields and their behaviour at the port are in the interface
+document (Bistort-DQE interface, sections Register port and Lane control). No port,
+clock or memory is changed, and ``LANES`` stays 2.
+
+The register bank holds ``lane_off`` in LANES flops beside ``hold``. A CONTROL write
+loads ``hold`` from bit 0 and ``lane_off`` from bits 8+l. The core reset clears both,
+and the register-port reset does not reach them. CONTROL reads ``lane_off`` back at
+bits 8+l, and STATUS shows ``lane_busy`` at bits 16+l.
+
+Dispatch leaves off lanes out of its candidate set, so the round-robin choice
+passes over an off lane as it passes over a full one. The choice (``next_lane``,
+``any_free``) is registered, and ``ready`` is a flop loaded from the header
+condition, so the ``any_free`` that raises ``ready`` belongs to a choice one cycle
+older than the one that the admitted header takes. A lane turned off in between
+can make the newer choice fall back to a full lane while ``ready`` is already 1
+(E-1 in the design review). The header condition therefore also requires
+``~lane_off[next_lane]``, and ``ready`` is loaded only while the lane of the
+registered choice is on and free. A header accepted in the cycle after the write
+takes effect can still go to the lane that was turned off, into a free buffer.
+The acknowledge of the write leaves the core in the same cycle as ``lane_off``
+changes and needs at least two ``reg_clk`` periods (about eight ``clk`` cycles) to
+reach ``reg_ack``, so that header is always accepted before ``reg_ack`` rises.
+
+Each lane has a three-bit count of the blocks that it holds, and ``lane_busy[l]`` is
+1 while lane l's count is nonzero. The count goes up by one on the lane's
+``blk_start`` and down by one when ``blk_done`` marks the transfer of a summary of
+that lane, and stays when both come in one cycle. The output merge exposes its head
+lane as ``done_lane``. A new head is loaded at the end of the ``blk_done`` cycle at
+the earliest, so ``done_lane`` is still the lane of the transferred summary in that
+cycle. A lane holds at most five blocks (the places are listed in the interface
+document, section Lane control), which is why two bits are not enough (E-2).
+
+At LANES = 2 the change adds two CONTROL flops and six count flops. The candidate
+mask, the header condition, the counters and the read path add a few tens of gates
+(an estimate from the RTL, not a synthesis result). Every new flop is a scan flop
+on ``clk`` in the register bank's ungated group.
+
+The RTL change is kept as a patch (``eco/rtl.patch``), which ``make`` applies to a
+copy in the build folder. The 1.0 RTL, constraints and stage scripts stay as they are.
+The patched copy is synthesized only as the reference for equivalence.
+
+ECO
+~~~
+
+The ECO stage (``flow/eco_1_1.tcl``, ``make eco_route``) starts from the 1.0 routed
+database and leaves every 1.0 cell where it is. The new logic is mapped by hand to
+LVT cells in the script, and every cell and net is found by query: registers by
+their RTL names, and their values through the buffers and inverters behind them,
+taking the net of the wanted polarity nearest the new gate. The change takes three
+kinds of edit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edit
+     - Where
+     - How
+   * - New logic
+     - ``lane_off`` flops and their write, address decode, busy counts
+     - New cells and nets. The flops take the names that synthesis of the patched RTL
+       gives them, so the equivalence checks pair them by name
+   * - Substitution
+     - Lane choice, header condition
+     - Each load of a lane's ``writing`` flop whose logic reaches only the registered
+       choice takes ``writing | lane_off`` (every such path passes through
+       ``lane_free``). Each load of ``any_free``, which feeds only the header
+       condition of ``ready``, takes ``any_free & ~lane_off[next_lane]``. The script
+       stops if a gate on such a path also reaches another endpoint
+   * - Correction
+     - Read data of ID, CONTROL and STATUS
+     - A gate before the D pin of the read-data flop adds a term that only a read of
+       the changed address can raise: bit 0 of ID is cleared and bit 1 set, CONTROL
+       bits 8+l take ``lane_off``, STATUS bits 16+l take ``lane_busy``. The 1.0 read
+       mux is unchanged for every other word
+
+The new cells are put near the logic they serve and legalized into free sites with
+every 1.0 cell locked, and the stage stops if a 1.0 cell moved. The eight new flops
+take the leaf clock net and scan enable net of an ungated register of their group
+(``hold`` for ``lane_off``, the lane's ``blk_start`` for its count). They are stitched
+one at a time into a shortest chain, ahead of its flop nearest to them. The 1.0
+chains hold 1,324 flops (chains 0 to 12) and 1,323 (chains 13 to 15), so the three
+short chains each take one flop wherever they run, and the 16 chains end within one
+flop of each other. The chain report of the ECO replaces the 1.0 one for the scan
+shift check.
+
+Slew, capacitance and hold are repaired with every 1.0 cell and every untouched
+1.0 net held, so that the repair can only buffer the change's own nets. The nets
+whose pins changed lose their wires and are routed again by the incremental global
+route and the detailed router. Fill, the GDS and the views then come from the 1.0
+stages, run on the ECO's build folder.
+
+The plan counts 68 cells for the change at LANES = 2: 8 flops, 25 gates in the
+register bank (decode, the CONTROL write and the read corrections), 5 in dispatch
+and 15 a lane for the busy counts. It allows up to 32 repair buffers. The sign-off configuration
+of 1.1 bounds the cells added at 100, and the cells removed and moved at 0.
