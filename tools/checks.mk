@@ -11,6 +11,7 @@ XPROP_BUILD := $(CHECK_BUILD)/xprop
 XPROP_NETLIST ?= $(CHECK_ROOT)/build/synth/bistort_dqe.v
 XPROP_NETLIST_ARGS ?=
 XPROP_RTL_LIST ?= $(CHECK_ROOT)/rtl/files.f
+XPROP_TB ?= tests/xprop/xprop_tb.sv
 XPROP_OPTIONS = --top xprop_tb --timescale 1ns/1ps --seed 1 --threads 1
 
 .PHONY: xprop xprop-netlist eqcheck
@@ -19,7 +20,7 @@ xprop:
 	mkdir -p $(XPROP_BUILD)/rtl
 	cd $(CHECK_ROOT) && { poppy sim $(XPROP_OPTIONS) --cache $(XPROP_BUILD)/rtl/cache \
 	  -v $(KIT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(wildcard $(CHECK_ROOT)/tests/models/*.v) \
-	  $(shell cat $(XPROP_RTL_LIST)) tests/xprop/xprop_tb.sv; \
+	  $(shell cat $(XPROP_RTL_LIST)) $(XPROP_TB); \
 	  echo $$? > $(XPROP_BUILD)/rtl/status; } 2>&1 | tee $(XPROP_BUILD)/rtl/xprop.log
 	exit $$(cat $(XPROP_BUILD)/rtl/status)
 
@@ -38,7 +39,7 @@ xprop-netlist:
 	cd $(CHECK_ROOT) && { poppy sim $(XPROP_OPTIONS) -nospecify --cache $(XPROP_BUILD)/netlist/cache \
 	  $(foreach group,$(KIT_CELL_GROUPS),$(foreach suffix,L SL,-v $(XPROP_BUILD)/netlist/cells/$(group)_$(suffix).v)) \
 	  -v $(XPROP_BUILD)/netlist/cells/physical_L.v -v tests/models/fakeram_256x64.v -v tests/models/fakeram_256x128.v \
-	  $(XPROP_NETLIST) tests/xprop/xprop_tb.sv $(XPROP_NETLIST_ARGS); \
+	  $(XPROP_NETLIST) $(XPROP_TB) $(XPROP_NETLIST_ARGS); \
 	  echo $$? > $(XPROP_BUILD)/netlist/status; } 2>&1 | tee $(XPROP_BUILD)/netlist/xprop.log
 	exit $$(cat $(XPROP_BUILD)/netlist/status)
 
