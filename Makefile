@@ -328,13 +328,14 @@ eco_route: $(ECO_ROUTE_DB)
 
 # Patched copy of the RTL and the testbench
 $(ECO_DIR)/source.stamp: FORCE
-	@$(STAMP) $@ --list $(RTL_LIST) tests/tb/bistort_dqe_tb.sv eco/rtl.patch eco/tb.patch
+	@$(STAMP) $@ --list $(RTL_LIST) tests/tb/bistort_dqe_tb.sv tests/xprop/xprop_tb.sv eco/rtl.patch eco/tb.patch
 
 $(ECO_RTL_LIST): $(ECO_DIR)/source.stamp
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl $(ECO_SRC)/rtl
 	cp -r tests/tb $(ECO_SRC)/tests/tb
+	cp -r tests/xprop $(ECO_SRC)/tests/xprop
 	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
 	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/tb.patch
 	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' $(RTL_LIST) > $@
@@ -378,8 +379,9 @@ eco_checks: eco_views
 	$(ECO_MAKE) clock_tree loop_slack check_vt_mix shift_holds
 	test -f $(REPORTS_DIR)/loop_slack.txt || $(MAKE) loop_slack
 	python3 scripts/compare_loop_slack.py $(REPORTS_DIR)/loop_slack.txt $(ECO_DIR)/reports/loop_slack.txt
-	$(MAKE) $(ECO_CHECKS) xprop XPROP_RTL_LIST=$(abspath $(ECO_RTL_LIST))
-	$(MAKE) $(ECO_CHECKS) xprop-netlist XPROP_NETLIST=$(abspath $(ECO_FINAL_DIR)/$(TOP).v) XPROP_NETLIST_ARGS=+stitched
+	$(MAKE) $(ECO_CHECKS) xprop XPROP_RTL_LIST=$(abspath $(ECO_RTL_LIST)) XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv
+	$(MAKE) $(ECO_CHECKS) xprop-netlist XPROP_NETLIST=$(abspath $(ECO_FINAL_DIR)/$(TOP).v) XPROP_NETLIST_ARGS=+stitched \
+	  XPROP_TB=$(ECO_SRC)/tests/xprop/xprop_tb.sv
 	$(MAKE) eco_scan_shift
 
 # Scan shift through every chain of the ECO netlist, new flops included

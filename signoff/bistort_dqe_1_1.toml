@@ -27,3 +27,16 @@ max = 100
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# committed hand-off views of 1.1, written by make eco and copied by make eco_release_views
+[[rebuilt]]
+committed = "views/bistort_dqe_1_1.lef"
+built = "build/eco/views/bistort_dqe.lef"
+
+[[rebuilt]]
+committed = "views/bistort_dqe_1_1_SS.lib"
+built = "build/eco/views/bistort_dqe_SS.lib"
+
+[[rebuilt]]
+committed = "views/bistort_dqe_1_1_FF.lib"
+built = "build/eco/views/bistort_dqe_FF.lib"
