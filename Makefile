@@ -328,7 +328,8 @@ eco_route: $(ECO_ROUTE_DB)
 
 # Patched copy of the RTL and the testbench
 $(ECO_DIR)/source.stamp: FORCE
-	@$(STAMP) $@ --list $(RTL_LIST) tests/tb/bistort_dqe_tb.sv tests/xprop/xprop_tb.sv eco/rtl.patch eco/tb.patch
+	@$(STAMP) $@ --list $(RTL_LIST) tests/tb/bistort_dqe_tb.sv tests/xprop/xprop_tb.sv $(wildcard tests/models/*.v) \
+	  eco/rtl.patch eco/tb.patch
 
 $(ECO_RTL_LIST): $(ECO_DIR)/source.stamp
 	rm -rf $(ECO_SRC)
@@ -336,6 +337,7 @@ $(ECO_RTL_LIST): $(ECO_DIR)/source.stamp
 	cp -r rtl $(ECO_SRC)/rtl
 	cp -r tests/tb $(ECO_SRC)/tests/tb
 	cp -r tests/xprop $(ECO_SRC)/tests/xprop
+	cp -r tests/models $(ECO_SRC)/tests/models
 	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/rtl.patch
 	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/tb.patch
 	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' $(RTL_LIST) > $@
@@ -366,6 +368,18 @@ eco_release_views: eco_views
 	cp $(ECO_DIR)/views/$(TOP).lef views/$(TOP)_1_1.lef
 	cp $(ECO_DIR)/views/$(TOP)_SS.lib views/$(TOP)_1_1_SS.lib
 	cp $(ECO_DIR)/views/$(TOP)_FF.lib views/$(TOP)_1_1_FF.lib
+
+# Port timing of the 1.1 views against 1.0's
+.PHONY: eco_compare_views
+eco_compare_views: eco_views
+	for corner in SS FF; do \
+	  python3 scripts/compare_liberty.py views/$(TOP)_$$corner.lib $(ECO_DIR)/views/$(TOP)_$$corner.lib --top 5 || exit 1; \
+	done
+	cmp -s views/$(TOP).lef $(ECO_DIR)/views/$(TOP).lef || echo "the 1.1 abstract differs from 1.0's"
+	python3 scripts/pin_table.py $(ECO_FINAL_DEF) --out $(ECO_DIR)/pins.rst
+	tail -n +3 doc/pins.rst > $(ECO_DIR)/pins_1_0.body
+	tail -n +3 $(ECO_DIR)/pins.rst > $(ECO_DIR)/pins_1_1.body
+	cmp $(ECO_DIR)/pins_1_0.body $(ECO_DIR)/pins_1_1.body && echo "pin table below its generator line equal to 1.0's"
 
 eco_picture: eco_views
 	python3 scripts/layout_picture.py eco $(ECO_FINAL_DEF) $(ECO_PICTURE_PNG) --cells $(ECO_DIR)/eco_cells.txt

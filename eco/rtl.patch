@@ -323,141 +323,3 @@
 +  end
  
  endmodule
---- a/rtl/dqe_sram_256x128.v
-+++ b/rtl/dqe_sram_256x128.v
-@@ -18,4 +18,65 @@
-     .ce_in   (ce)
-   );
- 
-+  // Track the accesses for the checks
-+  // Only the assertions read these flops, and they start at 0 in simulation.
-+  // The checks start after eight cycles in a row without a write, because from a
-+  // random start the users of the macro can access it before their reset acts.
-+  reg  [7:0] last_addr;
-+  reg  [7:0] last_write;
-+  reg        write_climbed;
-+  reg        read_before;
-+  reg  [3:0] quiet_cycles;
-+  wire       checks_on;
-+
-+  initial last_addr = 8'd0;
-+  initial last_write = 8'd0;
-+  initial write_climbed = 1'b0;
-+  initial read_before = 1'b0;
-+  initial quiet_cycles = 4'd0;
-+
-+  always @(posedge clk) begin
-+    if (quiet_cycles != 4'd8) begin
-+      if (ce && we) begin
-+        quiet_cycles <= 4'd0;
-+      end else begin
-+        quiet_cycles <= quiet_cycles + 4'd1;
-+      end
-+    end
-+  end
-+
-+  assign checks_on = quiet_cycles == 4'd8;
-+
-+  always @(posedge clk) begin
-+    if (ce) begin
-+      last_addr <= addr;
-+    end
-+    if (ce && we) begin
-+      last_write <= addr;
-+      write_climbed <= addr == last_write + 8'd1;
-+    end
-+    if (ce && !we) begin
-+      read_before <= 1'b1;
-+    end else begin
-+      read_before <= 1'b0;
-+    end
-+  end
-+
-+  // Never climb by one word in two writes in a row
-+  // The forward pass writes the records of a block from its last word down, so
-+  // a step up by one word follows a step down. A write enable stuck at 1 turns
-+  // the climbing reads of the traceback into writes.
-+  always @(posedge clk) begin
-+    if (checks_on && ce && we) begin
-+      assert (!(write_climbed && addr == last_write + 8'd1));
-+    end
-+  end
-+
-+  // Read a word at most once in two cycles
-+  always @(posedge clk) begin
-+    if (checks_on && ce && !we) begin
-+      assert (!(read_before && addr == last_addr));
-+    end
-+  end
-+
- endmodule
---- a/rtl/dqe_sram_256x64.v
-+++ b/rtl/dqe_sram_256x64.v
-@@ -18,4 +18,67 @@
-     .ce_in   (ce)
-   );
- 
-+  // Track the accesses for the checks
-+  // Only the assertions read these flops, and they start at 0 in simulation.
-+  // The checks start after eight cycles in a row without a write, because from a
-+  // random start the users of the macro can access it before their reset acts.
-+  reg  [7:0] last_addr;
-+  reg        last_read;
-+  reg  [7:0] last_write;
-+  reg        read_before;
-+  reg  [3:0] quiet_cycles;
-+  wire       checks_on;
-+
-+  initial last_addr = 8'd0;
-+  initial last_read = 1'b0;
-+  initial last_write = 8'd0;
-+  initial read_before = 1'b0;
-+  initial quiet_cycles = 4'd0;
-+
-+  always @(posedge clk) begin
-+    if (quiet_cycles != 4'd8) begin
-+      if (ce && we) begin
-+        quiet_cycles <= 4'd0;
-+      end else begin
-+        quiet_cycles <= quiet_cycles + 4'd1;
-+      end
-+    end
-+  end
-+
-+  assign checks_on = quiet_cycles == 4'd8;
-+
-+  always @(posedge clk) begin
-+    if (ce) begin
-+      last_addr <= addr;
-+      last_read <= !we;
-+    end
-+    if (ce && we) begin
-+      last_write <= addr;
-+    end
-+    if (ce && !we) begin
-+      read_before <= 1'b1;
-+    end else begin
-+      read_before <= 1'b0;
-+    end
-+  end
-+
-+  // Write in address order or over the word just read
-+  // Dispatch fills a coefficient buffer from word 0 up, and the register port
-+  // reads a rate word just before it writes it. A write enable stuck at 1 turns
-+  // the reads of a forward pass into writes that follow neither rule.
-+  always @(posedge clk) begin
-+    if (checks_on && ce && we) begin
-+      assert (addr == 8'd0 || addr == last_write + 8'd1 || (last_read && addr == last_addr));
-+    end
-+  end
-+
-+  // Read a word at most once in two cycles
-+  // No user reads one word in consecutive cycles, so an enable stuck at 1, which
-+  // reads the idle address every cycle, shows here.
-+  always @(posedge clk) begin
-+    if (checks_on && ce && !we) begin
-+      assert (!(read_before && addr == last_addr));
-+    end
-+  end
-+
- endmodule

@@ -112,13 +112,15 @@ proc connect {inst pin net} {
 }
 
 # Add a cell at a point, to be legalized later
+# Brackets in a name are escaped as the netlist's register names are, so that the
+# DEF, the netlist and the parasitics written from it name the cell alike.
 proc add_cell {master_name name x y} {
   global db block added_cells by_name
   set master [$db findMaster $master_name]
   if {$master eq "NULL"} {
     error "no master $master_name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   lappend added_cells $inst

@@ -13,3 +13,17 @@ bistort_dqe,setup_slack_ns,0.028526
 bistort_dqe,synth_cells,105841
 bistort_dqe,timed_endpoints,86626
 bistort_dqe,wire_length_um,846658
+bistort_dqe_1_1,bench_lane_block_cycles,1190
+bistort_dqe_1_1,cell_area_um2,18667
+bistort_dqe_1_1,core_area_um2,52806.7
+bistort_dqe_1_1,die_area_um2,53804
+bistort_dqe_1_1,excepted_endpoints,206
+bistort_dqe_1_1,exceptions,8
+bistort_dqe_1_1,hold_slack_ns,0.004334
+bistort_dqe_1_1,max_delays_ns,0.909
+bistort_dqe_1_1,period_ns,0.909
+bistort_dqe_1_1,power_mw,70.3754
+bistort_dqe_1_1,setup_slack_ns,0.0286
+bistort_dqe_1_1,synth_cells,106252
+bistort_dqe_1_1,timed_endpoints,86658
+bistort_dqe_1_1,wire_length_um,848502

@@ -1,13 +1,4 @@
-# Bistort-DQE modes, memories and crossings of releases 1.0 and 1.1
-
-# overwrite models of the kit's memories
-[[macro]]
-name = "fakeram_256x64"
-model = ["tests/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tests/models/fakeram_256x128.v"]
+# Bistort-DQE modes and crossings of releases 1.0 and 1.1
 
 # register-port crossing: four-phase handshake through two-flop synchronizers
 [[crossing]]

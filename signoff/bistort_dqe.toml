@@ -1,6 +1,15 @@
 include = ["signoff/bistort_dqe.limits.toml", "signoff/bistort_dqe.modes.toml", "signoff/bistort_dqe.faults.toml", "signoff/bistort_dqe.faults_reports.toml"]
 design = "design.json"
 
+# overwrite models of the kit's memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.v"]
+
 # release 1.0 layout
 [files]
 synth = "build/synth/bistort_dqe.v"

@@ -2,6 +2,17 @@ include = ["signoff/bistort_dqe.limits.toml", "signoff/bistort_dqe.modes.toml", 
 name = "bistort_dqe_1_1"
 design = "eco/design.json"
 
+# overwrite models of the kit's memories, patched to check how the design uses them
+# A stuck enable of a macro changes no output, since each word is read once a
+# block, so the models' checks are what a run fails on.
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/src/tests/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco/src/tests/models/fakeram_256x128.v"]
+
 # release 1.1: the RTL patched in the build folder, and the ECO on the 1.0 routed database
 # The patched RTL is synthesized only as the reference of the equivalence checks.
 [files]
