@@ -315,6 +315,39 @@ without the inputs' driving cell, since a timing model would otherwise count the
 clock port's driver into every arc. They cover functional mode only, so time
 shift mode with the netlist, the parasitics and the ``shift`` constraints.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``lane_off`` to CONTROL, ``lane_busy`` to STATUS and version 0x02
+to ID (Bistort-DQE interface, sections Register port and Lane control). It is a
+functional ECO on the 1.0 routed database, built by ``make eco`` into
+``build/eco``, with the views under the same names as 1.0's in ``build/eco/views``
+and ``build/eco/final``. The committed 1.1 views are ``views/bistort_dqe_1_1.lef``,
+``views/bistort_dqe_1_1_SS.lib`` and ``views/bistort_dqe_1_1_FF.lib``.
+
+What stays as in 1.0:
+
+* Ports, pin shapes, pin order and layers, the outline and the notch. The pin table
+  of 1.1 is equal to 1.0's below its generator line (``make eco_compare_views``).
+* The supply pins and the power grid, clocks, resets, modes and scan ports. Each
+  scan chain still runs from ``scan_in[i]`` to ``scan_out[i]``, but the new flops
+  lengthen eight chains, which now hold 1,324 or 1,325 flops, so a chip-level scan
+  test takes the lengths from ``build/eco/scan/chains.rpt``.
+* The port budgets. In the Liberty views no table entry of a port moves by more than
+  2.0 ps at SS (``coef_head``) or 0.7 ps at FF (``scan_in[15]``), from
+  ``scripts/compare_liberty.py`` on the views built at commit 534e9de.
+
+What changes for the chip:
+
+* Software reads version 0x02 and can turn lanes off. Software written for 1.0 that
+  sets CONTROL bits other than ``hold`` turns lanes off in 1.1.
+* Every 1.0 cell keeps its place. The ECO adds 78 cells in free sites and routes
+  137 nets again (sign-off's frozen figures), so the abstract's obstructions and the
+  GDS differ from 1.0's inside the outline.
+* Timing at the ports and inside the block, from the second whole run of the 1.1
+  configuration: setup +28.6 ps at SS, hold +4.3 ps at FF, static IR drop 1.80%,
+  power 70.4 mW at the workload, each within 0.2 ps or 0.1 mW of 1.0.
+
 Reports
 -------
 
@@ -341,13 +374,14 @@ Each of these paths is given in full in ``doc/reports/loop_slack.txt``.
 Known limits
 ------------
 
-* The third whole sign-off run printed SIGNOFF PASS. The project overview,
-  section Release 1.0, gives the release runs.
+* The third whole sign-off run printed SIGNOFF PASS for 1.0, and the second whole
+  run of the 1.1 configuration for 1.1. The project overview, sections Release 1.0
+  and Release 1.1, gives the release runs.
 * The SRAM macros have typical timing only and no layout (section SRAM macros).
 * The abstract gives the block as a 231.984 x 231.930 um macro, since a LEF size is
   a rectangle. Its obstructions are cut back to the L (``scripts/trim_abstract.py``
   in ``make views``), so the notch is free on every layer.
 * The clamp of the start and skip candidates has faults that no result can show,
-  which only the RTL's assertions and the model's bound checks cover. Two mutants
-  survive within the bars, as the record of the first whole sign-off run explains.
-  Neither affects integration.
+  which only the RTL's assertions and the model's bound checks cover. Three mutants
+  survive within the bars in 1.0 and one in 1.1 (the project overview, section
+  Release 1.1). Neither affects integration.

@@ -70,3 +70,27 @@ differ, although they are streamed from equal DEFs.
    * - ``build/final/9_final.def``
      - 174,898,801
      - ``df36934c62064ba47713d49cf35a2dd0a45f3e4501e2e44150c2cf7848425b0c``
+
+GDS without time stamps
+-----------------------
+
+The GDS sum above differs from build to build because the stream carried the time
+of writing in each cell record. Since commit ad591c6, ``flow/gds.py`` streams
+without time stamps, and nothing else of the layout changed. On a rebuild of the
+1.0 layout from the committed files (final DEF ``df36934c...``, byte-equal to the
+table's), two streams of the final DEF gave the same file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``build/final/bistort_dqe.gds``
+     - 190,956,866
+     - ``17c4086046a28b3248a00682b434221255acb00612fbe1f660cf1532f4c24b75``
+
+Compared record by record, the old and the new stream of the same DEF differ only
+in the library's and the 214 cells' header records (BGNLIB and BGNSTR), which hold
+the time stamps. The 1.1 release records the sum that its fresh-clone build
+gives.

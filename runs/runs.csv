@@ -26,3 +26,6 @@ route_elbow_keepout,0dc496d,detailed route,22.8,0.0,4.6,0,0,,25842,"Soft 8 x 12 
 signoff_third_whole,6c17b4a,whole sign-off,28.5,0.0,4.5,0,0,105841,18657,"SIGNOFF PASS, 30 groups, --record; IR 1.80%; 70.4 mW; 12 faults caught."
 release_fresh_clone,fa18ccb,whole sign-off from a fresh clone,28.5,0.0,4.5,0,0,105841,18657,"make signoff with an empty build: SIGNOFF PASS, record 16 of 16, views byte-equal to the committed ones."
 release_1_0,09256c7,whole sign-off with --release,28.5,0.0,4.5,0,0,105841,18657,"SIGNOFF PASS, 31 passed, nothing pending."
+eco_1_1_first,9e20196,ECO stage on the 1.0 routed database,22.9,0.0,4.6,0,0,119957,18667,"78 cells added (68 of the change, 10 repair), 0 moved, 130 nets routed again; the flow's own timing, before 22.8 ps setup and 4.6 ps hold."
+signoff_1_1_first,534e9de,whole sign-off of 1.1,28.6,0.0,4.9,0,0,106252,18667,"SIGNOFF FAIL: parasitics, power and IR on unescaped names of the new flops; faults on a configuration edited during the run; 3 mutant survivors."
+signoff_1_1_second,a7808c3,whole sign-off of 1.1 with --record,28.6,0.0,4.3,0,0,106252,18667,"SIGNOFF PASS, 31 passed; frozen 78 added, 0 removed or moved, 137 nets rerouted; IR 1.80%; 70.4 mW; mutants 30 of 30 and 19 of 20."

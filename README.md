@@ -7,7 +7,9 @@ scalar quantizers by level parity, with rates taken from contexts that follow ea
 surviving path's neighbor template. The last position and the skipped 4x4 groups
 are chosen inside the trellis. It is one flat block, `bistort_dqe`, on ASAP7 at
 1.1 GHz (909 ps at SS, 0.63 V, 100 C, 5% OCV), with two trellis lanes
-(`LANES = 2`) and eight SRAM macros.
+(`LANES = 2`) and eight SRAM macros. Release 1.1 adds registers that turn single
+lanes off for dispatch and show which lanes still hold blocks, as a functional ECO
+on the 1.0 layout.
 
 ![Placement by unit](doc/layout.png)
 
@@ -18,11 +20,14 @@ coloured by unit, and the eight SRAM macros labelled by role. Registers and cloc
 gates take their unit from their names. Unnamed logic cells take the unit of the
 registers that they drive. The routed view is `doc/layout_routed.png`.
 
-**Status: signed off, released as 1.0.** The third whole sign-off run printed
-SIGNOFF PASS on the layout of commit 6c17b4a and wrote the record
-(`runs/signoff_third_whole.rst`). A fresh-clone `make signoff` of commit fa18ccb and
-the release run on commit 09256c7 printed SIGNOFF PASS as well, with every figure
-equal to the record (Release 1.0 below).
+**Status: release 1.0 signed off at commit edbfed9; release 1.1 signed off by its
+second whole run, release runs pending.** For 1.0, the third whole sign-off run
+printed SIGNOFF PASS on the layout of commit 6c17b4a and wrote the record
+(`runs/signoff_third_whole.rst`), and a fresh-clone `make signoff` of commit fa18ccb
+and the release run on commit 09256c7 printed SIGNOFF PASS as well (Release 1.0
+below). For 1.1, the second whole run of `signoff/bistort_dqe_1_1.toml` printed
+SIGNOFF PASS with `--record` on the ECO layout of commit a7808c3
+(`runs/eco_1_1.rst`, Release 1.1 below).
 
 ## RTL freeze
 
@@ -54,8 +59,8 @@ names another source.
 | Starting utilization 62% of the L | 62.0% at the start of placement, 65.7% after routing (`make utilization`) | met |
 | Die area, at most 53,805 um2 | 53,804 um2 | met |
 | Coverage, 90% of lines and branches | 100% and 100% | met |
-| Mutants, 26 of 30 and 14 of 20 | 96.7% and 90.0% caught | met |
-| Equivalence of the last netlist | proved (sign-off and `make equivalence`) | met |
+| Mutants, 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 caught (96.7% and 90.0%) | met |
+| Equivalence of the last netlist | sign-off's `equiv` passed against the synthesized netlist, and its `rtl` comparison passed with 5,553 of 64,461 compare points resting on 20,000 random cycles; `make equivalence` proved the final netlist equal to the RTL | met |
 | Power at the workload | 70.4 mW at TT (macros 57.7 mW, clock tree 3.2 mW) (macros from their typical view, an estimate) | reported |
 
 The lane count is the specification's sizing parameter (2 to 5). One lane
@@ -74,8 +79,9 @@ level).
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. The release run was made on commit 09256c7, and the
-tagged commit adds only this section and the release record to it.
+Release 1.0 is commit edbfed9. The release run was made on commit 09256c7, and
+edbfed9 adds only this section and the release record to it. The published
+repository carries the branch only, so releases are named by commit.
 
 From a fresh clone of commit fa18ccb with an empty `build/`, `make signoff`
 rebuilt every result, ran the project's own checks and the whole sign-off
@@ -107,9 +113,86 @@ release run compared the lock.
 | Integration notes and pin table | `doc/integration.rst`, `doc/pins.rst` |
 
 GDS, netlist and SPEF stay out of the repository. Their sizes and SHA-256 sums
-from the release build are in `runs/release_1_0.rst`.
+from the release build are in `runs/release_1_0.rst`. The GDS is now streamed
+without time stamps (`flow/gds.py`, the one 1.0 flow file changed since, with the
+layout unchanged), so a rebuild repeats it byte for byte.
 
 What stays open is listed under Known limits.
+
+## Release 1.1
+
+Release 1.1 adds `lane_off[l]` to CONTROL (bits 8+l), which keeps dispatch from
+giving lane l new blocks, `lane_busy[l]` to STATUS (bits 16+l), which shows that
+lane l holds a block, and version 0x02 to ID (`doc/interface.rst`, sections
+Register port and Lane control). It is the specification's ECO: `rtl/`, the 1.0
+testbench, `constraints/` and the 1.0 stage scripts are as in 1.0, and make applies
+`eco/rtl.patch` and `eco/tb.patch` to a copy in `build/eco/src`, which is
+synthesized only as the reference of the equivalence checks. The ECO stage
+`flow/eco_1_1.tcl` (`make eco_route`) maps the change by hand onto the 1.0 routed
+database, finds every object by query, places the new cells in free sites without
+moving a 1.0 cell, stitches the eight new flops into the shortest scan chains,
+repairs only the new and touched nets and routes them incrementally. The 1.0 fill,
+GDS and view stages then run on `build/eco` (`make eco`). The plan's section
+Change 1.1 gives the logic and the ECO, and `runs/eco_1_1.rst` the runs.
+
+The design review's findings on the change (E-1 to E-3 in `doc/design_review.rst`)
+each have a passing run: `+test=lane_off` (E-1 phase sweep and E-2 fill to five
+blocks a lane) and `+test=reset_core` and `+test=reset_both` (E-3). The three
+planted faults of the change (the E-1 race with its fix taken out, a two-bit busy
+count, a new flop left out of its chain) are caught.
+
+![Release 1.1 ECO cells](doc/layout_1_1.png)
+
+The picture (`make eco_picture`) shows the ECO's final DEF with its 78 cells
+marked: the register bank's decode, write and read corrections by the south pins,
+the choice and header logic and the busy counts beside dispatch, the done decode by
+the output merge, and the buffers on the long scan links to chains 13 to 15.
+
+The second whole run of `signoff/bistort_dqe_1_1.toml`, with `--record`, on the
+ECO layout that `make eco` built from the tree of commit a7808c3, printed:
+
+    SIGNOFF PASS bistort_dqe_1_1: 31 passed; not applicable: antenna, levels, record
+
+Its frozen group compared the final DEF with the 1.0 final DEF:
+
+| Frozen figure | Result | Bound |
+|---|---|---|
+| Cells added | 78 (68 of the change, 5 slew and 5 hold buffers) | at most 100 |
+| Cells removed | 0 | 0 |
+| Cells resized | 0 | |
+| Cells moved | 0 | 0 |
+| Nets rerouted | 137 | |
+
+| Target (specification) | Release 1.1 | Release 1.0 | Status |
+|---|---|---|---|
+| Core clock 909 ps at SS with OCV, setup | +28.6 ps (func, SS) | +28.5 ps | met |
+| Hold at FF and SS | +4.3 ps (FF), +15.1 ps (SS) | +4.5 ps, +14.9 ps | met |
+| Scan shift at 100 MHz, setup | +4.88 ns (SS) | +4.88 ns | met |
+| ACS loop in one cycle, no exception | +65.5 ps ACS, +43.5 ps template-to-rate at SS, every loop path within 0.3 ps of 1.0's with the same cells | +65.6, +43.5 ps | met |
+| Lane cycles a 32x32 block, at most 1,400 | 1,190 | 1,190 | met |
+| Static IR drop, at most 3% per rail | 1.80% | 1.80% | met |
+| Router DRC, DRC and LVS decks | 0, passed | 0, passed | met |
+| SLVT at most 32% of cells | 16.1% of 119,957 cells | 16.1% of 119,879 | met |
+| 16 balanced scan chains | 1,324 and 1,325 flops, shift simulation passes | 1,323 and 1,324 | met |
+| Utilization after routing | 65.7% of the L | 65.7% | met |
+| Die area, at most 53,805 um2 | 53,804 um2 (outline frozen) | 53,804 um2 | met |
+| Coverage, 90% of lines and branches | 100% and 100% | 100% and 100% | met |
+| Mutants, 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | 29 of 30 and 18 of 20 | met |
+| Equivalence | `equiv` passed against the synthesis of the patched RTL; `rtl` passed with 5,514 of 64,485 compare points resting on 20,000 random cycles | see above | met |
+| Power at the workload | 70.4 mW at TT | 70.4 mW | reported |
+
+The loop comparison is `scripts/compare_loop_slack.py` in `make eco_checks`, which
+also runs the route, floorplan and chain, utilization, clock tree, Vt mix, shift
+hold, four-state reset (RTL and netlist) and scan shift checks on the ECO layout,
+all passing. The one mutant that survives in 1.1 (number 94, a bit of the
+traceback's coded-group count stuck at 1 on its hold path) changes a register only
+on the forced clock edges of a reset, and every walk clears the count at its start,
+so no port can show it. The first 1.1 run also left a coefficient buffer's write
+enable (number 8) and the position unit's read enable (number 106) stuck at 1
+surviving, since each word is read once a block. The usage checks of the 1.1
+memory models fail both now.
+
+What stays open in 1.1 is listed under Known limits.
 
 ## Building and testing
 
@@ -119,7 +202,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench, mutants and coverage groups,
 the flow through detailed routing with its checks, the floorplan check, the early
-sign-off on the placed design, and the project's own checks (`make own_checks`).
+sign-off on the placed design, the project's own checks (`make own_checks`), the
+1.1 configuration's lock, design and bench groups, and the 1.1 ECO stage with its
+route check.
 
 | Target | What it does |
 |---|---|
@@ -130,8 +215,11 @@ sign-off on the placed design, and the project's own checks (`make own_checks`).
 | `make clock_tree`, `make loop_slack`, `make shift_holds` | Skew against the plan's budgets, ACS loop slack by lane and state at SS and FF, proof of the shift-mode hold exceptions |
 | `make vt_mix_report`, `make clock_gating_report` | Vt mix by unit, clock gating by unit and the workload's power split (after a sign-off run, whose activity it reads), in `build/reports/` |
 | `make picture`, `make pin_table` | The layout pictures and the integration notes' pin table, from the final DEF |
-| `make signoff` | Everything from a clean checkout, then the whole sign-off run |
-| `make -f tests/tb/Makefile run` | The top-level testbench, all eleven runs in Verilator |
+| `make signoff` | Everything from a clean checkout, then the whole sign-off of 1.0 and of 1.1 (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make eco`, `make eco_route` | The 1.1 patched copy, its reference synthesis, the ECO stage, fill, GDS and views in `build/eco` |
+| `make eco_checks`, `make eco_scan_shift` | The project's checks on the ECO layout, the loop slack compared with 1.0's |
+| `make eco_release_views`, `make eco_compare_views`, `make eco_picture` | The committed 1.1 views, the 1.1 port timing and pin table against 1.0's, the ECO picture |
+| `make -f tests/tb/Makefile run` | The 1.0 top-level testbench, all eleven runs in Verilator (1.1 has twelve, in `eco/design.json`) |
 | `tests/unit/run_lane.sh`, `tests/unit/run_traceback.sh` | The lane's and the traceback's unit benches |
 | `python3 model/test_model.py`, `python3 model/bounds.py` | Reference model checks and the compare-window bounds |
 
@@ -149,12 +237,13 @@ and KLayout are used as installed. `build/` can be a link to a folder elsewhere.
 | `doc/design_review.rst` | Review findings with their fixes and covering tests |
 | `doc/integration.rst`, `doc/pins.rst` | Integration notes for the chip team, with the generated pin table |
 | `views/` | Committed abstract and timing views (generated by `make views`, copied by `make release_views`) |
-| `rtl/` | Verilog, one module per file (`rtl/files.f`) |
+| `rtl/` | Verilog of 1.0, one module per file (`rtl/files.f`) |
+| `eco/` | The 1.1 RTL and testbench patches and the 1.1 design description |
 | `model/` | Bit-exact reference model and case generator |
 | `tests/` | Testbench, unit benches, generated cases, SRAM overwrite models, reset, scan and floorplan checks, planted faults (`tests/faults/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `Makefile` | Layout scripts by stage and the project's checks |
-| `signoff/` | Sign-off configuration, locked limits, planted faults |
+| `signoff/` | Sign-off configurations of 1.0 and 1.1, locked limits, planted faults |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Known limits
@@ -166,7 +255,17 @@ and KLayout are used as installed. `build/` can be a link to a folder elsewhere.
   (an under-clamp, a reference one position off, or a K of 2^21, since every
   ordinary candidate lies within 786,429 of the reference). The RTL's assertions,
   the model's bound checks and `tests/test_clamp_constant.py` cover them.
-- Two mutants survive within the bars; `runs/signoff_first_whole.rst` gives why.
+- In 1.0, three mutants survive within the bars (29 of 30 and 18 of 20). In 1.1 one
+  survives (section Release 1.1).
+- The equivalence program did not decide the 1.1 ECO netlist against the patched
+  RTL (no answer, exit 2, with the 1.0 or the 1.1 synthesis hints, with registers
+  paired, and from reset), so `make equivalence` is not among the 1.1 checks.
+  Sign-off's `equiv` and `rtl` checks passed on it.
+- A CONTROL write let finish while the ports close (the guard taken out of 1.1)
+  gives only outcomes that the interface allows, so no run can see it.
 - The global skew of `clk` at SS is 97.7 ps against the flow's limit of 100 ps.
   Every local budget holds with margin (`runs/closure_findings.rst`).
-- Hold at FF is +4.5 ps, on paths with no logic (ports, SRAM write data, scan links).
+- Hold at FF is +4.5 ps in 1.0 and +4.3 ps in 1.1, on paths with no logic (ports,
+  SRAM write data, scan links).
+- The 1.1 flops stitched into chains 13 to 15 sit 146 to 185 um from them, since
+  only those chains were short, so those scan links are long and buffered.
