@@ -1,5 +1,7 @@
 # Release 1.1 functional ECO
 
+# Map the change by hand to LVT cells on the 1.0 routed database
+# The synthesis of the patched RTL serves only as the equivalence reference.
 source flow/settings.tcl
 set timing_corners $repair_corners
 source flow/common.tcl
