@@ -20,14 +20,17 @@ coloured by unit, and the eight SRAM macros labelled by role. Registers and cloc
 gates take their unit from their names. Unnamed logic cells take the unit of the
 registers that they drive. The routed view is `doc/layout_routed.png`.
 
-**Status: release 1.0 signed off at commit edbfed9; release 1.1 signed off by its
-second whole run, release runs pending.** For 1.0, the third whole sign-off run
+**Status: signed off, released as 1.0 (commit edbfed9) and 1.1 (commit bc14487).**
+For 1.0, the third whole sign-off run
 printed SIGNOFF PASS on the layout of commit 6c17b4a and wrote the record
 (`runs/signoff_third_whole.rst`), and a fresh-clone `make signoff` of commit fa18ccb
 and the release run on commit 09256c7 printed SIGNOFF PASS as well (Release 1.0
 below). For 1.1, the second whole run of `signoff/bistort_dqe_1_1.toml` printed
 SIGNOFF PASS with `--record` on the ECO layout of commit a7808c3
-(`runs/eco_1_1.rst`, Release 1.1 below).
+(`runs/eco_1_1.rst`). A fresh clone of commit bc14487 with an empty `build/` then ran
+`make signoff SIGNOFF_FLAGS=--release`, whose release runs of both configurations
+printed SIGNOFF PASS with nothing pending (`runs/release_1_1.rst`, Release 1.1
+below).
 
 ## RTL freeze
 
@@ -68,9 +71,10 @@ synthesizes to about 50,000 cells, so two lanes are the nearest to 80,000 placed
 instances and the largest count that one sign-off run fits
 (`runs/synth_four_lanes_first.rst`). The macro count follows as 3 x LANES + 2 = 8.
 
-`.ci/run` (`make ci`) passed from a fresh clone of commit 09256c7 with a private
-empty home in 16.3 minutes. The commits after it change only this README and the
-release record.
+`.ci/run` (`make ci`), with the 1.1 groups and the ECO stage, passed from a fresh
+clone of commit a7808c3 with a private empty home in 13.2 minutes. The commits after
+it change documents and records, and a comment in the ECO stage (whose rerun gave a
+byte-equal final DEF).
 
 The sign-off groups that do not apply, with the report's reasons: `antenna` (the
 kit has no antenna rules), `frozen` (the configuration freezes nothing, since no
@@ -148,8 +152,20 @@ marked: the register bank's decode, write and read corrections by the south pins
 the choice and header logic and the busy counts beside dispatch, the done decode by
 the output merge, and the buffers on the long scan links to chains 13 to 15.
 
-The second whole run of `signoff/bistort_dqe_1_1.toml`, with `--record`, on the
-ECO layout that `make eco` built from the tree of commit a7808c3, printed:
+Release 1.1 is commit bc14487. From a fresh clone of it beside the locked folder,
+with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release` rebuilt both
+releases, ran both sets of own checks and the release runs of both configurations
+in 77 minutes (`runs/release_1_1.rst`):
+
+    SIGNOFF PASS bistort_dqe: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bistort_dqe_1_1: 32 passed; not applicable: antenna, levels
+
+Both record checks passed (16 of 16), so every figure equals the record. The
+release build's final DEFs, views and 1.0 GDS equal the builds the records were
+made on, and its sums are in `runs/release_1_1.rst`. The figures below come from
+the second whole run of `signoff/bistort_dqe_1_1.toml`, with `--record`, on the ECO
+layout that `make eco` built from the tree of commit a7808c3 (byte-equal to the
+release build's final DEF), which printed:
 
     SIGNOFF PASS bistort_dqe_1_1: 31 passed; not applicable: antenna, levels, record
 
@@ -178,7 +194,7 @@ Its frozen group compared the final DEF with the 1.0 final DEF:
 | Die area, at most 53,805 um2 | 53,804 um2 (outline frozen) | 53,804 um2 | met |
 | Coverage, 90% of lines and branches | 100% and 100% | 100% and 100% | met |
 | Mutants, 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | 29 of 30 and 18 of 20 | met |
-| Equivalence | `equiv` passed against the synthesis of the patched RTL; `rtl` passed with 5,514 of 64,485 compare points resting on 20,000 random cycles | see above | met |
+| Equivalence | `equiv` passed against the synthesis of the patched RTL; `rtl` passed with 5,514 of 64,485 compare points resting on 20,000 random cycles (5,505 in the release run) | see above | met |
 | Power at the workload | 70.4 mW at TT | 70.4 mW | reported |
 
 The loop comparison is `scripts/compare_loop_slack.py` in `make eco_checks`, which
@@ -255,8 +271,13 @@ and KLayout are used as installed. `build/` can be a link to a folder elsewhere.
   (an under-clamp, a reference one position off, or a K of 2^21, since every
   ordinary candidate lies within 786,429 of the reference). The RTL's assertions,
   the model's bound checks and `tests/test_clamp_constant.py` cover them.
-- In 1.0, three mutants survive within the bars (29 of 30 and 18 of 20). In 1.1 one
-  survives (section Release 1.1).
+- In 1.0, three mutants survive within the bars (29 of 30 and 18 of 20): a
+  coefficient buffer's write enable stuck at 1 (number 8), a bit of the traceback's
+  coded-group count stuck at 1 on its hold path (94) and the position unit's read
+  enable stuck at 1 (106), as the 1.0 release run lists them. Numbers 8 and 106
+  change only how often a macro is written or read, since each word is read once a
+  block, and the 1.0 bench is frozen, so they stay in 1.0. In 1.1 the memory
+  models' usage checks catch both, and only 94 survives (section Release 1.1).
 - The equivalence program did not decide the 1.1 ECO netlist against the patched
   RTL (no answer, exit 2, with the 1.0 or the 1.1 synthesis hints, with registers
   paired, and from reset), so `make equivalence` is not among the 1.1 checks.
