@@ -120,3 +120,15 @@ Vt mix, shift holds, four-state reset on RTL and netlist, scan shift through all
 In the 1.1 run the mutants group left survivor 94 alone (the project overview,
 section Release 1.1, gives why), and the RTL comparison's note says that 5,505 of
 64,485 compare points rest on 20,000 random cycles.
+
+Plain make signoff from a fresh clone
+-------------------------------------
+
+A second fresh clone of bc14487 with an empty ``build/`` ran ``make signoff``
+without flags, in 82 minutes. Both levels printed SIGNOFF PASS, each record check
+passed 16 of 16, and the final DEFs and the 1.0 GDS came out with the sums above:
+
+.. code-block:: text
+
+   SIGNOFF PASS bistort_dqe: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS bistort_dqe_1_1: 32 passed; not applicable: antenna, levels

@@ -31,3 +31,4 @@ signoff_1_1_first,534e9de,whole sign-off of 1.1,28.6,0.0,4.9,0,0,106252,18667,"S
 signoff_1_1_second,a7808c3,whole sign-off of 1.1 with --record,28.6,0.0,4.3,0,0,106252,18667,"SIGNOFF PASS, 31 passed; frozen 78 added, 0 removed or moved, 137 nets rerouted; IR 1.80%; 70.4 mW; mutants 30 of 30 and 19 of 20."
 ci_1_1,a7808c3,CI from a fresh clone,22.9,0.0,4.6,0,0,119957,18667,".ci/run with an empty home: passed in 13.2 minutes, with the 1.1 lock, design and bench groups and the ECO's route check."
 release_1_1_fresh_clone,bc14487,make signoff SIGNOFF_FLAGS=--release from a fresh clone,28.6,0.0,4.3,0,0,106252,18667,"Release runs of both levels: SIGNOFF PASS bistort_dqe (31 passed) and bistort_dqe_1_1 (32 passed), record 16 of 16 each, 77 minutes."
+release_1_1_plain_make,bc14487,make signoff from a fresh clone,28.6,0.0,4.3,0,0,106252,18667,"SIGNOFF PASS bistort_dqe (31 passed) and bistort_dqe_1_1 (32 passed), record 16 of 16 each, 82 minutes."

@@ -160,7 +160,9 @@ in 77 minutes (`runs/release_1_1.rst`):
     SIGNOFF PASS bistort_dqe: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS bistort_dqe_1_1: 32 passed; not applicable: antenna, levels
 
-Both record checks passed (16 of 16), so every figure equals the record. The
+Both record checks passed (16 of 16), so every figure equals the record. A second
+fresh clone of bc14487 ran plain `make signoff` in 82 minutes, and both levels
+printed the same two SIGNOFF PASS lines. The
 release build's final DEFs, views and 1.0 GDS equal the builds the records were
 made on, and its sums are in `runs/release_1_1.rst`. The figures below come from
 the second whole run of `signoff/bistort_dqe_1_1.toml`, with `--record`, on the ECO
