@@ -1,7 +1,12 @@
 # Bistort-DQE synthesis
 
-lassign $argv file_list out_dir
-source flow/settings.tcl
+# A third argument names other flow settings (release 2.0's); without it the
+# script reads those of releases 1.0 and 1.1.
+lassign $argv file_list out_dir settings_file
+if {$settings_file eq ""} {
+  set settings_file flow/settings.tcl
+}
+source $settings_file
 source flow/libraries.tcl
 file mkdir $out_dir
 set_thread_count $thread_count
