@@ -404,5 +404,8 @@ eco_scan_shift:
 	$(MAKE) $(ECO_CHECKS) scan-shift SCAN_NETLIST=$(abspath $(ECO_FINAL_DIR)/$(TOP).v) \
 	  SCAN_REPORT=$(abspath $(ECO_DIR)/scan/chains.rpt)
 
+# Release 2.0
+include v2_0/v2_0.mk
+
 # Kept last, so that the build's default goal stays first
 include tools/checks.mk

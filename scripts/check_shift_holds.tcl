@@ -1,8 +1,11 @@
 # Shift-mode hold exceptions
 
-source flow/settings.tcl
+# FLOW_DIR names the folder of another release's settings and common stage setup
+# (v2_0/flow for release 2.0); without it the script reads those of 1.0 and 1.1.
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
+source $flow_dir/settings.tcl
 set timing_corners [list FF]
-source flow/common.tcl
+source $flow_dir/common.tcl
 set sdc [expr {[info exists ::env(SHIFT_HOLD_SDC)] ? $::env(SHIFT_HOLD_SDC) : $shift_sdc}]
 read_stage $route_dir/8_route.odb $sdc 1
 puts "read $sdc"

@@ -1,9 +1,12 @@
 # Clock tree report
 
-source flow/settings.tcl
+# FLOW_DIR names the folder of another release's settings and common stage setup
+# (v2_0/flow for release 2.0); without it the script reads those of 1.0 and 1.1.
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
+source $flow_dir/settings.tcl
 set report_corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : $corner}]
 set timing_corners [list $report_corner]
-source flow/common.tcl
+source $flow_dir/common.tcl
 read_stage $route_dir/8_route.odb $func_sdc 1
 read_spef $route_dir/detail/8_route.spef
 # Skew budgets of the plan, section Clock tree

@@ -1,6 +1,9 @@
 # Loop slack of every lane and state
 
-source flow/settings.tcl
+# FLOW_DIR names the folder of another release's settings and common stage setup
+# (v2_0/flow for release 2.0); without it the script reads those of 1.0 and 1.1.
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
+source $flow_dir/settings.tcl
 if {![info exists ::env(LOOP_CORNER)] || $::env(LOOP_CORNER) ni $repair_corners} {
   puts "FAIL  loop slack: LOOP_CORNER must name one of $repair_corners"
   exit 1
@@ -11,7 +14,7 @@ set loop_corner $::env(LOOP_CORNER)
 # With both corners loaded the fast corner can take slow delays, so each corner
 # gets a session of its own.
 set timing_corners [list $loop_corner]
-source flow/common.tcl
+source $flow_dir/common.tcl
 set_thread_count 4
 foreach file [list $route_dir/8_route.odb $route_dir/detail/8_route.spef] {
   if {![file exists $file]} {

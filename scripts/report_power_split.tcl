@@ -1,6 +1,9 @@
 # Power of every cell under the workload's activity
 
-source flow/settings.tcl
+# FLOW_DIR names the folder of another release's settings and common stage setup
+# (v2_0/flow for release 2.0); without it the script reads those of 1.0 and 1.1.
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]
+source $flow_dir/settings.tcl
 foreach variable {POWER_CORNER POWER_ACTIVITY} {
   if {![info exists ::env($variable)]} {
     puts "FAIL  power split: $variable is not set"
@@ -10,7 +13,7 @@ foreach variable {POWER_CORNER POWER_ACTIVITY} {
 set power_corner $::env(POWER_CORNER)
 set activity_file $::env(POWER_ACTIVITY)
 set timing_corners [list $power_corner]
-source flow/common.tcl
+source $flow_dir/common.tcl
 set_thread_count 4
 foreach file [list $route_dir/8_route.odb $route_dir/detail/8_route.spef $activity_file] {
   if {![file exists $file]} {

@@ -1,0 +1,142 @@
+# Clock tree and timing repair
+
+source v2_0/flow/settings.tcl
+set timing_corners $repair_corners
+source v2_0/flow/common.tcl
+read_stage $scan_dir/5_stitch.odb $flow_sdc
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well
+# ahead of the flops. They join the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  dict set macro_clocks $inst [[$pin getNet] getName]
+  $pin disconnect
+}
+
+# Build the trees
+file mkdir $cts_dir
+clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew
+report_cts -out_file $cts_dir/cts.rpt
+
+# Find the ungated leaf nets of a clock
+# The walk goes from the port through buffers and inverters only, keeps the
+# polarity, and stops at clock gates, so an SRAM never lands behind a gate.
+proc leaf_nets {port} {
+  global block
+  set leaves {}
+  set front [list [list [[$block findBTerm $port] getNet] 0]]
+  while {[llength $front] > 0} {
+    set front [lassign $front entry]
+    lassign $entry net inverted
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        incr flops
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend front [list [$out getNet] [expr {$inverted ^ [string match INV* $master]}]]
+          }
+        }
+      }
+    }
+    if {$flops > 0 && !$inverted} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM on a copy of the nearest leaf buffer of its clock
+# The copy is driven by the leaf buffer's own input and stands at the SRAM's clock
+# pin, so the SRAM sees the flops' insertion delay without a long leaf wire.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaves_of {}
+set index 0
+dict for {inst clock_net} $macro_clocks {
+  if {![dict exists $leaves_of $clock_net]} {
+    set leaves {}
+    foreach net [leaf_nets $clock_net] {
+      set driver [driver_of $net]
+      if {$driver ne {}} {
+        lappend leaves [list $driver [center [$driver getBBox]]]
+      }
+    }
+    dict set leaves_of $clock_net $leaves
+  }
+  set pin [$inst findITerm clk]
+  lassign [center [$pin getBBox]] x y
+  set best {}
+  foreach leaf [dict get $leaves_of $clock_net] {
+    lassign $leaf driver location
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $driver]
+    }
+  }
+  if {$best eq {}} {
+    error "no leaf buffer of $clock_net for [$inst getName]"
+  }
+  set leaf_driver [lindex $best 1]
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_buffer_$index]
+  set macro_x [lindex [center [$inst getBBox]] 0]
+  set step [ord::microns_to_dbu 1.0]
+  set buffer_x [expr {$x > $macro_x ? $x + $step : $x - $step - [[$leaf_driver getMaster] getWidth]}]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $pin connect $net
+  puts [format "%s on a copy of %s, %.1f um from the pin" [string map {\\ {}} [$inst getName]] [$leaf_driver getName] \
+    [ord::dbu_to_microns [lindex $best 0]]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Read the constraints again behind the tree
+# Port budgets count from the mean clock arrival, which the tree has just set.
+read_stage_constraints $flow_sdc 1
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $cts_dir/skew_before_repair.rpt
+
+# Repair setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+save_stage $cts_dir 6_cts
+
+# Report the stage
+estimate_parasitics -placement
+report_stage $cts_dir
