@@ -16,13 +16,21 @@ XPROP_OPTIONS = --top xprop_tb --timescale 1ns/1ps --seed 1 --threads 1
 
 .PHONY: xprop xprop-netlist eqcheck
 
+# The bench prints its own PASS before the simulator counts the failed assertions,
+# so the verdict comes from the simulator's exit status.
+XPROP_VERDICT = status=$$(cat $(1)/status 2>/dev/null); \
+	if [ "$$status" = 0 ]; then echo "XPROP PASS: the simulator exited 0"; \
+	else echo "XPROP FAIL: the simulator exited $${status:-without a status}"; fi; \
+	exit $${status:-1}
+
 xprop:
 	mkdir -p $(XPROP_BUILD)/rtl
+	rm -f $(XPROP_BUILD)/rtl/status
 	cd $(CHECK_ROOT) && { poppy sim $(XPROP_OPTIONS) --cache $(XPROP_BUILD)/rtl/cache \
 	  -v $(KIT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(wildcard $(CHECK_ROOT)/tests/models/*.v) \
 	  $(shell cat $(XPROP_RTL_LIST)) $(XPROP_TB); \
 	  echo $$? > $(XPROP_BUILD)/rtl/status; } 2>&1 | tee $(XPROP_BUILD)/rtl/xprop.log
-	exit $$(cat $(XPROP_BUILD)/rtl/status)
+	@$(call XPROP_VERDICT,$(XPROP_BUILD)/rtl)
 
 # The kit models only its RVT cells. The LVT and SLVT cells share their function,
 # so run-time copies are renamed to the netlist's suffixes. The clock gate comes
@@ -36,12 +44,13 @@ xprop-netlist:
 	  done; \
 	done
 	sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_L/g" $(KIT_CELL_DIR)/empty.v > $(XPROP_BUILD)/netlist/cells/physical_L.v
+	rm -f $(XPROP_BUILD)/netlist/status
 	cd $(CHECK_ROOT) && { poppy sim $(XPROP_OPTIONS) -nospecify --cache $(XPROP_BUILD)/netlist/cache \
 	  $(foreach group,$(KIT_CELL_GROUPS),$(foreach suffix,L SL,-v $(XPROP_BUILD)/netlist/cells/$(group)_$(suffix).v)) \
 	  -v $(XPROP_BUILD)/netlist/cells/physical_L.v -v tests/models/fakeram_256x64.v -v tests/models/fakeram_256x128.v \
 	  $(XPROP_NETLIST) $(XPROP_TB) $(XPROP_NETLIST_ARGS); \
 	  echo $$? > $(XPROP_BUILD)/netlist/status; } 2>&1 | tee $(XPROP_BUILD)/netlist/xprop.log
-	exit $$(cat $(XPROP_BUILD)/netlist/status)
+	@$(call XPROP_VERDICT,$(XPROP_BUILD)/netlist)
 
 # Equivalence of a netlist with the RTL
 # The routed netlist with stitched scan chains goes in through EQ_NETLIST, with
