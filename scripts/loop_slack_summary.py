@@ -7,6 +7,7 @@ from pathlib import Path
 
 KINDS = {"acs": "ACS", "template_to_rate": "template-to-rate"}
 FIELDS = ["slack", "depth", "wire_share", "skew", "crpr", "delay", "launch", "capture"]
+BRANCHES = {"capture": "capture branch", "shared": "shared segment"}
 
 
 def fail(message):
@@ -20,7 +21,8 @@ def read_part(path):
     lines = path.read_text().splitlines()
     if not lines or not lines[0].startswith("corner\t"):
         fail(f"{path} does not start with its corner")
-    part = {"corner": lines[0].split("\t")[1], "rows": {}, "exceptions": [], "worst": {}, "done": None}
+    part = {"corner": lines[0].split("\t")[1], "rows": {}, "exceptions": [], "worst": {}, "done": None,
+            "hold_counts": {}, "holds": {}}
     worst = None
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
@@ -35,6 +37,11 @@ def read_part(path):
             values = dict(zip(FIELDS, map(float, fields[4:12])))
             values.update(start=fields[12], end=fields[13], check=fields[14])
             part["rows"][(int(fields[1]), int(fields[2]), fields[3])] = values
+        elif fields[0] == "holds" and len(fields) == 5:
+            part["hold_counts"][(int(fields[1]), int(fields[2]), fields[3])] = int(fields[4])
+        elif fields[0] == "hold" and len(fields) == 8 and fields[7] in BRANCHES:
+            hold = {"cell": fields[4], "master": fields[5], "delay": float(fields[6]), "where": fields[7]}
+            part["holds"].setdefault((int(fields[1]), int(fields[2]), fields[3]), []).append(hold)
         elif fields[0] == "exception" and len(fields) == 3:
             part["exceptions"].append((fields[1], fields[2]))
         elif fields[0] == "worst" and len(fields) == 2 and fields[1] in KINDS:
@@ -46,6 +53,14 @@ def read_part(path):
             fail(f"{path}:{number}: line not understood: {line[:80]}")
     if part["done"] is None:
         fail(f"{path} has no closing line, its run stopped early")
+
+    # Check that every path was walked for hold buffers
+    for key, row in part["rows"].items():
+        if row is not None and key not in part["hold_counts"]:
+            fail(f"{path} has no hold buffer walk of lane {key[0]} state {key[1]} {key[2]}")
+        if len(part["holds"].get(key, [])) != part["hold_counts"].get(key, 0):
+            fail(f"{path} lists {len(part['holds'].get(key, []))} hold buffers on lane {key[0]} state {key[1]} "
+                 f"{key[2]}, its count says {part['hold_counts'].get(key, 0)}")
     return part
 
 
@@ -143,6 +158,32 @@ def main():
                   f"{text}", file=out)
         if not part["exceptions"]:
             print(f"{part['corner']} none", file=out)
+
+    # List the hold buffers on each worst path
+    print("\nHold buffers on loop paths\n", file=out)
+    print("Hold repair names its buffers hold<N>, and the kit's delay cells are HB*. Each row is one such\n"
+          "cell on the worst path of a row above, with its cell delay. A cell is on the capture branch\n"
+          "when it and every cell after it drive one pin only, so that only the capture register of the\n"
+          "path sees it. Every other cell is on the shared segment, which other loop paths also use.", file=out)
+    print(f"\n{'corner':<6} {'lane':>4} {'state':>5} {'path':<17} {'cell':<14} {'master':<20} {'delay':>6}  where",
+          file=out)
+    print(f"{'-' * 6} {'-' * 4} {'-' * 5} {'-' * 17} {'-' * 14} {'-' * 20} {'-' * 6}  {'-' * 14}", file=out)
+    for part in parts:
+        for lane, state, kind in expected:
+            for hold in part["holds"].get((lane, state, kind), []):
+                print(f"{part['corner']:<6} {lane:>4} {state:>5} {KINDS[kind]:<17} {hold['cell']:<14} "
+                      f"{hold['master']:<20} {hold['delay']:>6.1f}  {BRANCHES[hold['where']]}", file=out)
+    print("", file=out)
+    for part in parts:
+        holds = [hold for key in expected for hold in part["holds"].get(key, [])]
+        paths = sum(1 for key in expected if part["holds"].get(key))
+        if holds:
+            capture = sum(1 for hold in holds if hold["where"] == "capture")
+            print(f"{part['corner']}: {len(holds)} hold {'buffer' if len(holds) == 1 else 'buffers'} on {paths} of "
+                  f"{len(expected)} loop paths, {capture} on the capture branch and {len(holds) - capture} on the "
+                  "shared segment", file=out)
+        else:
+            print(f"{part['corner']}: no hold buffer on any loop path", file=out)
 
     # Append the worst paths in full
     for part in parts:

@@ -7,6 +7,7 @@ source $flow_dir/settings.tcl
 set report_corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : $corner}]
 set timing_corners [list $report_corner]
 source $flow_dir/common.tcl
+set_thread_count 4
 read_stage $route_dir/8_route.odb $func_sdc 1
 read_spef $route_dir/detail/8_route.spef
 # Skew budgets of the plan, section Clock tree
@@ -97,6 +98,89 @@ foreach {clock ports} {
     [expr {$ok ? "PASS" : "FAIL"}] $clock $report_corner [llength $pins] $mean $worst $port_skew_limit]
   if {!$ok} {
     incr failed
+  }
+}
+
+# Judge the skew that each loop's worst pairs lose
+# The worst setup path into each state is found as in the loop slack report. The
+# loss is the launch clock arrival less the capture clock arrival, each with its
+# own derate, less the CRPR credit that the timer gives back on the common path.
+proc pair_loss {from to} {
+  set ends [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set start_pin [get_full_name [[lindex [$end points] 0] pin]]
+  regsub {/[^/]*$} $start_pin {} start
+  set launch [get_property [get_pins $start/CLK] arrival_max_rise]
+  set capture [expr {1e12 * [[$end target_clk_path] arrival]}]
+  set crpr [expr {1e12 * [$end crpr]}]
+  return [dict create launch $launch capture $capture skew [expr {$capture - $launch}] crpr $crpr \
+    loss [expr {$launch - $capture - $crpr}]]
+}
+
+# Take the loop pair limit, which only release 2.0 sets
+if {[info exists ::env(LOOP_PAIR_SKEW_LIMIT)]} {
+  set loop_pair_skew_limit $::env(LOOP_PAIR_SKEW_LIMIT)
+} elseif {[info exists clock_loop_pair_skew_limit]} {
+  set loop_pair_skew_limit $clock_loop_pair_skew_limit
+}
+if {[info exists loop_pair_skew_limit]} {
+  set lanes {}
+  foreach cell [get_cells -quiet {gen_lane[*].u_lane.u_trellis.cost[0][0]*}] {
+    if {[regexp {^gen_lane\[(\d+)\]} [get_full_name $cell] -> lane]} {
+      lappend lanes $lane
+    }
+  }
+  set lanes [lsort -integer -unique $lanes]
+  if {[llength $lanes] == 0} {
+    puts "FAIL  loop pairs $report_corner: no cost register of any lane found"
+    incr failed
+  }
+  foreach lane $lanes {
+    set prefix [format {gen_lane[%d].u_lane.u_trellis} $lane]
+    foreach {kind label} {acs ACS template_to_rate template-to-rate} {
+      set worst {}
+      set missing 0
+      foreach state {0 1 2 3 4 5 6 7} {
+        if {$kind eq "acs"} {
+          set from [get_cells -quiet $prefix.cost\[*\]\[*\]*]
+          set to [get_cells -quiet $prefix.cost\[$state\]\[*\]*]
+        } else {
+          set from [get_cells -quiet $prefix.template\[*\]\[*\]*]
+          set to [get_cells -quiet [list $prefix.even_edge\[$state\]\[*\]* $prefix.odd_edge\[$state\]\[*\]*]]
+        }
+        set pair {}
+        if {[llength $from] > 0 && [llength $to] > 0} {
+          set pair [pair_loss $from $to]
+        }
+        if {$pair eq {}} {
+          puts [format "FAIL  lane %d state %d %s loop pair %s: no constrained path from %d to %d registers" \
+            $lane $state $label $report_corner [llength $from] [llength $to]]
+          incr missing
+          continue
+        }
+        puts [format "loop pair lane %d state %d %-16s %s: launch %.1f ps, capture %.1f ps, skew %.1f ps,\
+          CRPR %.1f ps, loss %.1f ps" \
+          $lane $state $label $report_corner [dict get $pair launch] [dict get $pair capture] \
+          [dict get $pair skew] [dict get $pair crpr] [dict get $pair loss]]
+        if {$worst eq {} || [dict get $pair loss] > [dict get $worst loss]} {
+          set worst [dict replace $pair state $state]
+        }
+      }
+      if {$missing > 0} {
+        incr failed
+        continue
+      }
+      set ok [expr {[dict get $worst loss] <= $loop_pair_skew_limit}]
+      puts [format "%s  lane %d %s loop pairs %s: worst loss %.1f ps at state %d (skew %.1f ps, CRPR %.1f ps), limit %.1f ps" \
+        [expr {$ok ? "PASS" : "FAIL"}] $lane $label $report_corner [dict get $worst loss] [dict get $worst state] \
+        [dict get $worst skew] [dict get $worst crpr] $loop_pair_skew_limit]
+      if {!$ok} {
+        incr failed
+      }
+    }
   }
 }
 

@@ -127,6 +127,24 @@ foreach exception $exceptions {
 }
 puts "read [llength $exceptions] exceptions from the loaded constraints, $applying may apply to a loop path"
 
+# Count the pins and ports that a pin's net drives
+proc load_count {pin} {
+  set count 0
+  foreach net [get_nets -quiet -of_objects $pin] {
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_property $other direction] eq "input"} {
+        incr count
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      if {[get_property $port direction] eq "output"} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Measure the worst path of a loop into one state
 # Arrivals come back in seconds and properties in the SDC's picoseconds.
 proc measure {from to} {
@@ -147,20 +165,51 @@ proc measure {from to} {
   # Split the path delay into cells and wires
   set wire 0.0
   set cells {}
+  set outputs {}
   set previous {}
   foreach point $points {
     set pin [$point pin]
     set time [expr {1e12 * [$point arrival]}]
-    if {$previous ne {} && [get_property $pin direction] eq "input"} {
+    set direction [get_property $pin direction]
+    if {$previous ne {} && $direction eq "input"} {
       set wire [expr {$wire + $time - $previous}]
     }
     regsub {/[^/]*$} [get_full_name $pin] {} instance
     if {$instance ni [list $start $finish]} {
       dict set cells $instance 1
+      if {$direction eq "output"} {
+        lappend outputs [list $instance $pin [expr {$time - $previous}]]
+      }
     }
     set previous $time
   }
   set delay [expr {$arrival - $launch_clock}]
+
+  # Find the cells that hold repair put on the path
+  # Hold repair names its cells hold<N>, and the kit's delay cells are HB*. Walking
+  # back from the D pin, the capture branch lasts while each output drives one pin,
+  # since only this capture register sees those cells. The rest of the path is the
+  # segment it shares with other loop paths.
+  set holds {}
+  set unknown {}
+  set branch capture
+  foreach output [lreverse $outputs] {
+    lassign $output instance pin cell_delay
+    set loads [load_count $pin]
+    if {$loads == 0} {
+      lappend unknown "no load on [get_full_name $pin]"
+    } elseif {$loads > 1} {
+      set branch shared
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![regexp {^hold\d+$} $instance] && ![string match HB* $master]} {
+      continue
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      lappend unknown "hold cell $instance is a $master"
+    }
+    set holds [linsert $holds 0 [list $instance $master $cell_delay $branch]]
+  }
 
   # Check that the timer judged it as a plain one-cycle path
   set checks {}
@@ -176,17 +225,20 @@ proc measure {from to} {
   if {abs(1e12 * [$end target_clk_time] - $::period) > 0.01} {
     lappend checks [format "capture edge at %.1f ps" [expr {1e12 * [$end target_clk_time]}]]
   }
+  lappend checks {*}$unknown
   return [dict create slack [expr {1e12 * [$end slack]}] depth [dict size $cells] \
     wire_share [expr {$delay > 0 ? 100.0 * $wire / $delay : 0.0}] delay $delay \
     skew [expr {$capture_clock - $launch_clock}] crpr [expr {1e12 * [$end crpr]}] \
     launch $launch_clock capture $capture_clock start $start end $finish \
-    check [expr {$checks eq {} ? "ok" : [join $checks ", "]}]]
+    check [expr {$checks eq {} ? "ok" : [join $checks ", "]}] holds $holds]
 }
 
 # Report each state of each lane
 set floor [expr {[info exists ::env(LOOP_SLACK_FLOOR)] ? $::env(LOOP_SLACK_FLOOR) : 0.0}]
 set failed $applying
 set worst [dict create]
+set hold_count 0
+set hold_paths 0
 foreach lane $lanes {
   set prefix [format {gen_lane[%d].u_lane.u_trellis} $lane]
   foreach state {0 1 2 3 4 5 6 7} {
@@ -221,12 +273,26 @@ foreach lane $lanes {
         lappend fields [format %.2f [dict get $path $key]]
       }
       puts $part [join [concat $fields [list [dict get $path start] [dict get $path end] $check]] \t]
+      set holds [dict get $path holds]
+      puts $part [join [list holds $lane $state $kind [llength $holds]] \t]
+      foreach hold $holds {
+        lassign $hold cell master cell_delay branch
+        puts [format "hold buffer lane %d state %d %-16s %s: %s %s %.1f ps, %s" \
+          $lane $state $kind $loop_corner $cell $master $cell_delay [expr {$branch eq "capture" ? "capture branch" : "shared segment"}]]
+        puts $part [join [list hold $lane $state $kind $cell $master [format %.2f $cell_delay] $branch] \t]
+      }
+      incr hold_count [llength $holds]
+      if {[llength $holds] > 0} {
+        incr hold_paths
+      }
       if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
         dict set worst $kind [list $slack $from $to]
       }
     }
   }
 }
+
+puts "found $hold_count hold [expr {$hold_count == 1 ? "buffer" : "buffers"}] on $hold_paths of [expr {8 * [llength $lanes] * 2}] loop paths at $loop_corner"
 
 # Report the worst path of each kind in full
 dict for {kind entry} $worst {
