@@ -3,13 +3,27 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import pathlib
 import re
 import sys
 
+from pin_table import DefError, parse_pins, tokens_of
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 ALLOWED_SIGNAL_LAYERS = ("M2", "M7")
+
+# Macros and the region they belong beside
+LANE_MACRO = re.compile(r"^gen_lane\[(\d+)\]\.(?:\w+\.)*u_(coef_mem0|coef_mem1|surv_mem)\.u_macro$")
+RATE_MACRO = re.compile(r"^(?:\w+\.)*u_(rate_mem[01])\.u_macro$")
+LANE_KINDS = ("coef_mem0", "coef_mem1", "surv_mem")
+RATE_KINDS = ("rate_mem0", "rate_mem1")
+REGION_REACH = 5.0
+
+# Spare cells
+SPARE_NAME = re.compile(r"^spare_(\w+?)_(\d+)_([a-z0-9]+)$")
+SPARE_SHARE = 0.5
 
 # Ports by the edge they leave from
 EDGE_RULES = [
@@ -56,10 +70,11 @@ class Settings(dict):
 
 
 def read_lef_macros(paths):
-    """Size of each macro, and for blocks the sides that hold signal pins."""
+    """Size of each macro, the direction of its signal pins, and for blocks the sides that hold signal pins."""
     macros = {}
     for path in paths:
         name = None
+        pin = None
         pin_use = None
         for line in path.read_text().splitlines():
             words = line.split()
@@ -67,13 +82,19 @@ def read_lef_macros(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": None, "pin_rects": []}
+                macros[name] = {"size": None, "pin_rects": [], "pins": {}}
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
+                pin = words[1]
                 pin_use = "SIGNAL"
+                macros[name]["pins"][pin] = None
+            elif name and words[0] == "DIRECTION" and pin_use is not None:
+                macros[name]["pins"][pin] = words[1]
             elif name and words[0] == "USE" and pin_use is not None:
                 pin_use = words[1]
+                if pin_use in ("POWER", "GROUND"):
+                    macros[name]["pins"].pop(pin, None)
             elif name and words[0] == "RECT" and pin_use == "SIGNAL":
                 macros[name]["pin_rects"].append(tuple(float(word) for word in words[1:5]))
             elif name and words[0] in ("OBS", "END") and len(words) == 1:
@@ -115,7 +136,10 @@ TURNS = {
 
 
 def read_def(path):
-    text = path.read_text()
+    return parse_def(path.read_text())
+
+
+def parse_def(text):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [(int(x) / units, int(y) / units)
            for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.search(r"DIEAREA(.*?);", text).group(1))]
@@ -225,6 +249,128 @@ def trace_chains(components, nets, count):
     return chains
 
 
+def parse_regions(text, units):
+    """Boxes of each region in the REGIONS section, or None without one."""
+    match = re.search(r"^REGIONS (\d+) ;(.*?)^END REGIONS", text, re.S | re.M)
+    if not match:
+        return None
+    regions = {}
+    for statement in match.group(2).split(";"):
+        if not statement.strip():
+            continue
+        head = re.match(r"\s*-\s+(\S+)\s+(.*)$", statement, re.S)
+        if not head:
+            raise DefError(f"unreadable region statement '{statement.strip()[:60]}'")
+        points = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", head.group(2).split("+", 1)[0])
+        if not points or len(points) % 2:
+            raise DefError(f"region {head.group(1)} has {len(points)} corners, not pairs")
+        boxes = []
+        for (x0, y0), (x1, y1) in zip(points[0::2], points[1::2]):
+            x0, y0, x1, y1 = (int(value) / units for value in (x0, y0, x1, y1))
+            boxes.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+        regions[head.group(1)] = boxes
+    if len(regions) != int(match.group(1)):
+        raise DefError(f"REGIONS declares {match.group(1)} regions, {len(regions)} read")
+    return regions
+
+
+def overlap_area(a, b):
+    return area((max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3])))
+
+
+def gap(a, b):
+    dx = max(b[0] - a[2], a[0] - b[2], 0.0)
+    dy = max(b[1] - a[3], a[1] - b[3], 0.0)
+    return math.hypot(dx, dy)
+
+
+def region_shares(box, regions):
+    """Part of a box inside each region, and its distance from each."""
+    shares = {name: sum(overlap_area(box, region_box) for region_box in boxes) / area(box)
+              for name, boxes in regions.items()}
+    gaps = {name: min(gap(box, region_box) for region_box in boxes) for name, boxes in regions.items()}
+    return shares, gaps
+
+
+def home_region(shares, gaps):
+    """The region that holds most of a box, else the nearest one within reach."""
+    inside = max(shares, key=shares.get, default=None)
+    if inside is not None and shares[inside] > 1e-9:
+        return inside
+    nearest = min(gaps, key=gaps.get, default=None)
+    if nearest is not None and gaps[nearest] <= REGION_REACH:
+        return nearest
+    return None
+
+
+def region_at(point, regions):
+    x, y = point
+    for name, boxes in regions.items():
+        if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes):
+            return name
+    return None
+
+
+def pin_statements(text):
+    """Pins of a DEF, parsed and as plain statements, keyed by name."""
+    match = re.search(r"^PINS \d+ ;.*?(?=^END PINS)", text, re.S | re.M)
+    if not match:
+        raise DefError("no PINS section")
+    parsed = {pin["name"]: pin for pin in parse_pins(match.group(0))}
+    tokens = tokens_of(match.group(0))[3:]
+    statements = {}
+    start = 0
+    for index, token in enumerate(tokens):
+        if token == ";":
+            statements[tokens[start + 1]] = tokens[start:index]
+            start = index + 1
+    return parsed, statements
+
+
+def pin_change(pin, reference, units):
+    """The first field in which a pin differs from its reference."""
+    for field in ("net", "direction", "use", "special"):
+        if pin.get(field) != reference.get(field):
+            return f"{field} {pin.get(field)} for {reference.get(field)}"
+    if len(pin["ports"]) != len(reference["ports"]):
+        return f"{len(pin['ports'])} ports for {len(reference['ports'])}"
+    for port, reference_port in zip(pin["ports"], reference["ports"]):
+        (x, y), orient = port["place"]
+        (reference_x, reference_y), reference_orient = reference_port["place"]
+        if port["place"] != reference_port["place"]:
+            return (f"at ({x / units:.3f} {y / units:.3f}) {orient} for "
+                    f"({reference_x / units:.3f} {reference_y / units:.3f}) {reference_orient}")
+        if port["shapes"] != reference_port["shapes"]:
+            return f"shapes {port['shapes'][:2]} for {reference_port['shapes'][:2]}"
+    return "other fields"
+
+
+def port_tree(port, nets, net_of, masters):
+    """Nets reached from a port through buffers, inverters and clock gates, each with its inversion."""
+    start = net_of.get(("PIN", port))
+    if start is None:
+        return {}
+    reached = {start: 0}
+    pending = [start]
+    while pending:
+        net = pending.pop()
+        for inst, pin in nets.get(net, []):
+            master = masters.get(inst, "")
+            if master.startswith("BUF") and pin == "A":
+                output, inversion = "Y", 0
+            elif master.startswith(("INV", "CKINV")) and pin == "A":
+                output, inversion = "Y", 1
+            elif master.startswith("ICG") and pin == "CLK":
+                output, inversion = "GCLK", 0
+            else:
+                continue
+            following = net_of.get((inst, output))
+            if following is not None and following not in reached:
+                reached[following] = reached[net] ^ inversion
+                pending.append(following)
+    return reached
+
+
 class Report:
     def __init__(self):
         self.failed = []
@@ -239,6 +385,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=pathlib.Path)
     parser.add_argument("settings", type=pathlib.Path)
+    parser.add_argument("--regions", action="store_true",
+                        help="require the DEF's placement regions, with each lane's macros beside its own")
+    parser.add_argument("--pins-from", type=pathlib.Path, metavar="DEF",
+                        help="require the pins of this DEF, pin for pin")
+    parser.add_argument("--spares", action="store_true",
+                        help="require tied spare cell clusters in every region")
     args = parser.parse_args()
 
     print(f"reading {args.settings}", flush=True)
@@ -251,7 +403,8 @@ def main():
     print(f"reading {len(lefs)} LEF files", flush=True)
     macros = read_lef_macros(lefs)
     print(f"reading {args.def_file}", flush=True)
-    die, components, pins, nets = read_def(args.def_file)
+    text = args.def_file.read_text()
+    die, components, pins, nets = parse_def(text)
     report = Report()
 
     # Outline
@@ -379,6 +532,231 @@ def main():
     report.check("scan cover", len(chained) == len(set(chained)) and set(chained) == scan_flops,
                  f"{len(set(chained))} of {len(scan_flops)} scan flops on a chain, "
                  f"{len(chained) - len(set(chained))} on two")
+
+    # Placement regions
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    regions = None
+    if args.regions or args.spares:
+        try:
+            regions = parse_regions(text, units)
+        except DefError as error:
+            report.check("regions", False, str(error))
+        else:
+            report.check("regions", bool(regions),
+                         f"{len(regions or {})} placement regions in the DEF"
+                         + ("" if regions else ", REGIONS section missing or empty"))
+            for name, region_boxes in (regions or {}).items():
+                report.check("regions", True, f"{name}, {len(region_boxes)} "
+                             f"{'box' if len(region_boxes) == 1 else 'boxes'}, "
+                             f"{sum(area(box) for box in region_boxes):.0f} um2")
+    regions = regions or {}
+
+    # Macros beside their own lane's region
+    if args.regions:
+        lanes = sorted(int(name[4:]) for name in regions if re.fullmatch(r"lane\d+", name))
+        wanted = {f"lane{lane}": set(LANE_KINDS) for lane in lanes}
+        wanted["shared"] = set(RATE_KINDS)
+        report.check("regions", "shared" in regions and len(lanes) >= 2,
+                     f"lane regions {[f'lane{lane}' for lane in lanes]}, shared region "
+                     f"{'present' if 'shared' in regions else 'missing'}")
+        found = {name: set() for name in wanted}
+        for component, box in macro_boxes:
+            name = component["name"]
+            lane_match = LANE_MACRO.match(name)
+            rate_match = RATE_MACRO.match(name)
+            if lane_match:
+                want, kind = f"lane{lane_match.group(1)}", lane_match.group(2)
+            elif rate_match:
+                want, kind = "shared", rate_match.group(1)
+            else:
+                report.check("macro regions", False, f"{name} belongs to no region by its name")
+                continue
+            found.setdefault(want, set()).add(kind)
+            shares, gaps = region_shares(box, regions)
+            home = home_region(shares, gaps)
+            intruded = []
+            if want != "shared":
+                intruded = sorted(other for other in regions
+                                  if re.fullmatch(r"lane\d+", other) and other != want and shares[other] > 1e-9)
+            ok = home == want and not intruded
+            if home is None:
+                where = "beside no region"
+            elif shares[home] > 1e-9:
+                where = f"in {home} ({100 * shares[home]:.0f}% inside)"
+            else:
+                where = f"{gaps[home]:.1f} um from {home}"
+            report.check("macro regions", ok,
+                         f"{name} {where}, belongs beside {want}"
+                         + (f", reaches into {intruded}" if intruded else ""))
+        for region, kinds in sorted(found.items()):
+            missing = sorted(wanted.get(region, set()) - kinds)
+            report.check("macro regions", region in regions and not missing,
+                         f"{region} has {len(kinds)} macros" + (f", lacks {missing}" if missing else "")
+                         + ("" if region in regions else ", a region that the DEF does not hold"))
+
+    # Pins kept from the earlier release
+    if args.pins_from and not args.pins_from.is_file():
+        report.check("pins kept", False, f"{args.pins_from} does not exist")
+    elif args.pins_from:
+        print(f"reading {args.pins_from}", flush=True)
+        reference_text = args.pins_from.read_text()
+        reference_units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", reference_text).group(1))
+        try:
+            reference, reference_statements = pin_statements(reference_text)
+            current, current_statements = pin_statements(text)
+        except DefError as error:
+            report.check("pins kept", False, str(error))
+        else:
+            missing = sorted(set(reference) - set(current))
+            extra = sorted(set(current) - set(reference))
+            changed = [f"{name} {pin_change(current[name], reference[name], units)}"
+                       for name in sorted(set(reference) & set(current))
+                       if current_statements[name] != reference_statements[name]]
+            report.check("pins kept", units == reference_units and not missing and not extra and not changed,
+                         f"{len(reference) - len(missing) - len(changed)} of {len(reference)} pins as in "
+                         f"{args.pins_from}; missing {missing[:5]}, added {extra[:5]}, "
+                         f"changed {len(changed)} {changed[:5]}"
+                         + ("" if units == reference_units else
+                            f", units {units:.0f} for {reference_units:.0f}"))
+
+    # Spare cells
+    spare_settings = ("spare_cells", "spare_flavor", "spare_tie", "spare_clock", "scan_enable_port")
+    absent = [name for name in spare_settings if name not in settings]
+    if args.spares and absent:
+        report.check("spare cells", False, f"the settings lack {absent}")
+    elif args.spares:
+        masters = {component["name"]: component["master"] for component in components}
+        located = {component["name"]: box for component, box in boxes}
+        net_of = {}
+        for net, connections in nets.items():
+            for connection in connections:
+                net_of[connection] = net
+        kinds = [cell.lower() for cell in settings["spare_cells"]]
+        expected_masters = {cell.lower(): f"{cell}_ASAP7_75t_{settings['spare_flavor']}"
+                            for cell in settings["spare_cells"]}
+        expected_masters["tie"] = settings["spare_tie"]
+        clusters = {}
+        unnamed = []
+        for component in components:
+            if not component["name"].startswith("spare_"):
+                continue
+            match = SPARE_NAME.match(component["name"])
+            if not match or match.group(3) not in expected_masters:
+                unnamed.append(component["name"])
+                continue
+            cluster = clusters.setdefault((match.group(1), int(match.group(2))), {})
+            cluster[match.group(3)] = component["name"]
+        spare_cells = [name for cluster in clusters.values() for name in cluster.values()]
+        incomplete = [f"spare_{region}_{index}" for (region, index), cluster in sorted(clusters.items())
+                      if set(cluster) != set(expected_masters)]
+        wrong = [f"{name} {masters[name]}" for cluster in clusters.values()
+                 for kind, name in cluster.items() if masters[name] != expected_masters[kind]]
+        report.check("spare cells", bool(clusters) and not unnamed and not incomplete and not wrong,
+                     f"{len(clusters)} clusters of {' '.join(kinds)} and a tie; incomplete {incomplete[:5]}, "
+                     f"of another master {wrong[:5]}, named otherwise {unnamed[:5]}")
+
+        # Count against the placed standard cells
+        fill = set(settings.get("filler_cells", []))
+        standard = [component for component in components
+                    if component["location"] is not None and component["master"] not in settings["macro_masters"]
+                    and component["master"] not in fill and not component["master"].startswith(("FILLER", "TAPCELL"))]
+        share = 100.0 * len(spare_cells) / max(1, len(standard))
+        ties = sum(1 for cluster in clusters.values() if "tie" in cluster)
+        report.check("spare count", share >= SPARE_SHARE,
+                     f"{len(spare_cells)} spare cells ({len(spare_cells) - ties} gates and flops, {ties} ties), "
+                     f"{share:.2f}% of {len(standard)} placed standard cells without fill and taps, "
+                     f"at least {SPARE_SHARE}% ({math.ceil(SPARE_SHARE / 100 * len(standard))} cells) wanted")
+
+        # Clusters in every region
+        held = {name: 0 for name in regions}
+        astray = []
+        for (region, index), cluster in sorted(clusters.items()):
+            cell_boxes = [located[name] for name in cluster.values() if name in located]
+            if not cell_boxes:
+                astray.append(f"spare_{region}_{index} unplaced")
+                continue
+            center = ((min(box[0] for box in cell_boxes) + max(box[2] for box in cell_boxes)) / 2,
+                      (min(box[1] for box in cell_boxes) + max(box[3] for box in cell_boxes)) / 2)
+            where = region_at(center, regions)
+            if where is not None:
+                held[where] += 1
+            if where != region:
+                astray.append(f"spare_{region}_{index} at ({center[0]:.1f} {center[1]:.1f}) in {where}")
+        empty = sorted(name for name, count in held.items() if count == 0)
+        report.check("spare regions", bool(regions) and not empty and not astray,
+                     (", ".join(f"{name} {count}" for name, count in held.items()) or "no regions") + " clusters; "
+                     f"regions without one {empty}, clusters outside the region of their name {astray[:5]}")
+
+        # Inputs tied low by the cluster's own tie cell
+        tied = loose = 0
+        off_tie = []
+        driven_ties = []
+        sequential = []
+        for (region, index), cluster in sorted(clusters.items()):
+            tie = cluster.get("tie")
+            tie_pins = macros.get(masters.get(tie, ""), {}).get("pins", {})
+            tie_outputs = [pin for pin, direction in tie_pins.items() if direction == "OUTPUT"]
+            tie_net = net_of.get((tie, tie_outputs[0])) if tie and len(tie_outputs) == 1 else None
+            if tie_net is None:
+                driven_ties.append(f"spare_{region}_{index} has no tie net")
+            else:
+                drivers = [(inst, pin) for inst, pin in nets[tie_net]
+                           if inst == "PIN" or macros.get(masters.get(inst, ""), {}).get("pins", {}).get(pin)
+                           in ("OUTPUT", "INOUT")]
+                if drivers != [(tie, tie_outputs[0])]:
+                    driven_ties.append(f"{tie_net} driven by {drivers[:3]}")
+            for kind, name in cluster.items():
+                if kind == "tie":
+                    continue
+                cell_pins = macros.get(masters[name], {}).get("pins", {})
+                if "CLK" in cell_pins:
+                    sequential.append(name)
+                    inputs = ["D"]
+                else:
+                    inputs = [pin for pin, direction in cell_pins.items() if direction == "INPUT"]
+                for pin in inputs:
+                    if tie_net is not None and net_of.get((name, pin)) == tie_net:
+                        tied += 1
+                    else:
+                        loose += 1
+                        off_tie.append(f"{name}/{pin} on {net_of.get((name, pin)) or 'no net'}")
+        report.check("spare ties", tied > 0 and not loose and not driven_ties,
+                     f"{tied} of {tied + loose} combinational inputs and flop D pins on their cluster's tie net; "
+                     f"off it {off_tie[:5]}, tie nets with another driver {driven_ties[:5]}")
+
+        # Spare flops on the clock, scan enable and chains
+        clock_tree = port_tree(settings["spare_clock"], nets, net_of, masters)
+        enable_tree = port_tree(settings["scan_enable_port"], nets, net_of, masters)
+        unclocked = [f"{name}/CLK on {net_of.get((name, 'CLK'))}" for name in sequential
+                     if clock_tree.get(net_of.get((name, "CLK"))) != 0]
+        report.check("spare clock", bool(sequential) and not unclocked,
+                     f"{len(sequential) - len(unclocked)} of {len(sequential)} spare flops on the "
+                     f"{settings['spare_clock']} tree ({len(clock_tree)} nets); off it {unclocked[:5]}")
+        unenabled = [f"{name}/SE on {net_of.get((name, 'SE'))}" for name in sequential
+                     if enable_tree.get(net_of.get((name, "SE"))) != 0]
+        unchained = sorted(set(sequential) - set(chained))
+        report.check("spare scan", bool(sequential) and not unenabled and not unchained,
+                     f"{len(sequential) - len(unchained)} of {len(sequential)} spare flops on a chain, "
+                     f"{len(sequential) - len(unenabled)} with SE on {settings['scan_enable_port']}; "
+                     f"off a chain {unchained[:5]}, SE elsewhere {unenabled[:5]}")
+
+        # Every spare input driven
+        floating = []
+        count = 0
+        for name in spare_cells:
+            for pin, direction in macros.get(masters[name], {}).get("pins", {}).items():
+                if direction != "INPUT":
+                    continue
+                count += 1
+                net = net_of.get((name, pin))
+                drivers = [(inst, other) for inst, other in nets.get(net, [])
+                           if inst == "PIN" or macros.get(masters.get(inst, ""), {}).get("pins", {}).get(other)
+                           in ("OUTPUT", "INOUT")]
+                if net is None or not drivers:
+                    floating.append(f"{name}/{pin}" + (f" on {net}" if net else ""))
+        report.check("spare inputs", count > 0 and not floating,
+                     f"{count - len(floating)} of {count} spare cell inputs connected and driven; "
+                     f"floating {floating[:5]}")
 
     if report.failed:
         print(f"floorplan check failed: {', '.join(sorted(set(report.failed)))}")
