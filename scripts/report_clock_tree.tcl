@@ -11,7 +11,10 @@ set_thread_count 4
 read_stage $route_dir/8_route.odb $func_sdc 1
 read_spef $route_dir/detail/8_route.spef
 # Skew budgets of the plan, section Clock tree
-set clock_loop_skew_limit 30.0
+# Release 2.0's settings give their own loop budget.
+if {![info exists clock_loop_skew_limit]} {
+  set clock_loop_skew_limit 30.0
+}
 set clock_port_skew_limit 30.0
 foreach {name variable} {latency_limit CLOCK_LATENCY_LIMIT spread_limit CLOCK_SPREAD_LIMIT \
     loop_skew_limit LOOP_SKEW_LIMIT port_skew_limit PORT_SKEW_LIMIT} {
@@ -49,7 +52,7 @@ proc arrival {pin} {
 }
 
 # Report the spread of a group of registers, which bounds every pair's local skew
-proc spread_of {label pins limit} {
+proc spread_of {label pins limit {judged 1}} {
   if {[llength $pins] == 0} {
     puts "FAIL  $label: no registers found"
     return 1
@@ -61,15 +64,34 @@ proc spread_of {label pins limit} {
   set times [lsort -real $times]
   set spread [expr {[lindex $times end] - [lindex $times 0]}]
   set ok [expr {$spread <= $limit}]
+  if {!$judged} {
+    puts [format "%s: %d registers, arrivals %.1f to %.1f ps, local skew at most %.1f ps (limit %.1f at %s, reported only)" \
+      $label [llength $pins] [lindex $times 0] [lindex $times end] $spread $limit $::clock_loop_skew_corners]
+    return 0
+  }
   puts [format "%s  %s: %d registers, arrivals %.1f to %.1f ps, local skew at most %.1f ps (limit %.1f)" \
     [expr {$ok ? "PASS" : "FAIL"}] $label [llength $pins] [lindex $times 0] [lindex $times end] $spread $limit]
   return [expr {!$ok}]
 }
 
 # Judge the state cost registers of each lane's add-compare-select loop
+# Release 2.0 judges its loop budget only at the corners that its settings name.
+if {![info exists clock_loop_skew_corners]} {
+  set clock_loop_skew_corners [list $report_corner]
+}
+set loop_judged [expr {$report_corner in $clock_loop_skew_corners}]
 foreach lane {0 1} {
   set pins [get_pins -quiet "gen_lane\\\[$lane\\\].u_lane.u_trellis.cost*/CLK"]
-  incr failed [spread_of "lane $lane ACS cost registers $report_corner" $pins $loop_skew_limit]
+  incr failed [spread_of "lane $lane ACS cost registers $report_corner" $pins $loop_skew_limit $loop_judged]
+}
+
+# Judge the template and edge-cost registers of each lane's template-to-rate loop
+if {[info exists clock_loop_template_to_rate] && $clock_loop_template_to_rate} {
+  foreach lane {0 1} {
+    set pins [get_pins -quiet [list "gen_lane\\\[$lane\\\].u_lane.u_trellis.template*/CLK" \
+      "gen_lane\\\[$lane\\\].u_lane.u_trellis.even_edge*/CLK" "gen_lane\\\[$lane\\\].u_lane.u_trellis.odd_edge*/CLK"]]
+    incr failed [spread_of "lane $lane template-to-rate registers $report_corner" $pins $loop_skew_limit $loop_judged]
+  }
 }
 
 # Judge the port registers against the mean arrival of their clock
@@ -120,13 +142,14 @@ proc pair_loss {from to} {
     loss [expr {$launch - $capture - $crpr}]]
 }
 
-# Take the loop pair limit, which only release 2.0 sets
+# Take the loop pair limit, or report the losses unjudged where the settings ask
 if {[info exists ::env(LOOP_PAIR_SKEW_LIMIT)]} {
   set loop_pair_skew_limit $::env(LOOP_PAIR_SKEW_LIMIT)
 } elseif {[info exists clock_loop_pair_skew_limit]} {
   set loop_pair_skew_limit $clock_loop_pair_skew_limit
 }
-if {[info exists loop_pair_skew_limit]} {
+set report_pairs [expr {[info exists clock_loop_pair_losses] && $clock_loop_pair_losses}]
+if {[info exists loop_pair_skew_limit] || $report_pairs} {
   set lanes {}
   foreach cell [get_cells -quiet {gen_lane[*].u_lane.u_trellis.cost[0][0]*}] {
     if {[regexp {^gen_lane\[(\d+)\]} [get_full_name $cell] -> lane]} {
@@ -171,6 +194,11 @@ if {[info exists loop_pair_skew_limit]} {
       }
       if {$missing > 0} {
         incr failed
+        continue
+      }
+      if {![info exists loop_pair_skew_limit]} {
+        puts [format "loop pairs lane %d %s %s: worst loss %.1f ps at state %d (skew %.1f ps, CRPR %.1f ps), reported only" \
+          $lane $label $report_corner [dict get $worst loss] [dict get $worst state] [dict get $worst skew] [dict get $worst crpr]]
         continue
       }
       set ok [expr {[dict get $worst loss] <= $loop_pair_skew_limit}]
