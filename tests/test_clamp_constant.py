@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """Clamp constant of the RTL against the model and the bounds"""
 
+import argparse
 import pathlib
 import re
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-RTL = ROOT / "rtl" / "dqe_last_search.v"
+RTL_FILE = "dqe_last_search.v"
 BOUNDS = ROOT / "model" / "bounds.py"
 
 sys.path.insert(0, str(ROOT / "model"))
@@ -15,15 +16,25 @@ sys.path.insert(0, str(ROOT / "model"))
 import dqe_model as model  # noqa: E402
 
 
-def rtl_clamp():
-    match = re.search(r"localparam\s+\[23:0\]\s+CLAMP_K\s*=\s*24'h([0-9A-Fa-f_]+)\s*;", RTL.read_text())
+def rtl_clamp(rtl):
+    match = re.search(r"localparam\s+\[23:0\]\s+CLAMP_K\s*=\s*24'h([0-9A-Fa-f_]+)\s*;", rtl.read_text())
     return int(match.group(1).replace("_", ""), 16) if match else None
 
 
 def main():
-    clamp = rtl_clamp()
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rtl", default="rtl", help="folder that holds the RTL, from the project's root unless absolute")
+    args = parser.parse_args()
+    rtl = ROOT / args.rtl / RTL_FILE
+    if args.rtl != "rtl":
+        print(f"reading {rtl}", flush=True)
+    if not rtl.is_file():
+        print(f"FAIL  RTL clamp: no file {rtl}")
+        return 1
+
+    clamp = rtl_clamp(rtl)
     if clamp is None:
-        print(f"FAIL  RTL clamp: no CLAMP_K localparam in {RTL}")
+        print(f"FAIL  RTL clamp: no CLAMP_K localparam in {rtl}")
         return 1
     print(f"RTL clamp K = {clamp:,} (0x{clamp:X}), model K = {model.CLAMP_K:,}", flush=True)
     failed = 0
