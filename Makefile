@@ -242,9 +242,13 @@ ci:
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_1_1
 	$(MAKE) eco_route
 	$(ECO_ROUTE_CHECK) $(ECO_ROUTE_DIR)/detail
+	$(MAKE) v2_source
+	signoff run $(V2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_2_0
+	$(MAKE) v2_route
+	$(V2_ROUTE_CHECK) $(V2_ROUTE_DIR)/detail
 
-# Everything from a clean checkout, then the whole sign-off of 1.0 and of 1.1
-# SIGNOFF_FLAGS can add --release or --record to both runs.
+# Everything from a clean checkout, then the whole sign-off of 1.0, 1.1 and 2.0
+# SIGNOFF_FLAGS can add --release or --record to every run.
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -257,10 +261,13 @@ signoff:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
 	$(MAKE) eco eco_checks
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1
+	$(MAKE) v2_finish v2_views
+	$(MAKE) v2_checks
+	signoff run $(V2_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_2_0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(SCAN_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) \
-	  $(BUILD)/check_floorplan $(BUILD)/eco
+	  $(BUILD)/check_floorplan $(BUILD)/eco $(BUILD)/v2_0
 
 # Project checks on the final netlist
 .PHONY: own_checks check_vt_mix vt_mix_report clock_gating_report

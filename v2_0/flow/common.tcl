@@ -157,3 +157,53 @@ proc report_layout {dir} {
   close $out
   check_placement -verbose -report_file_name $dir/placement.rpt
 }
+
+# Keep hold buffers off the loops' shared segments
+# Hold repair may buffer a loop register's output where its short branch (the next
+# template slot, a scan input) needs delay, and so delays the loop path behind it
+# too. Every load of such a chain that is no register pin goes back onto the loop
+# register's own net, so that the buffers stay on the branch that needs them.
+proc keep_hold_off_loops {} {
+  set block [ord::get_db_block]
+  set loop_pattern {^gen_lane\[\d+\]\.u_lane\.u_trellis\.(cost|template|even_edge|odd_edge)\[}
+  set chains 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^hold\d+$} [$inst getName]]} continue
+    set head_net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set head_net [$iterm getNet]
+      }
+    }
+    if {$head_net eq "NULL"} continue
+    set driver {}
+    foreach iterm [$head_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp $loop_pattern [string map {\\ {}} [$driver getName]]]} continue
+    incr chains
+    set front [list $inst]
+    while {[llength $front] > 0} {
+      set front [lassign $front buffer]
+      foreach out [$buffer getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach load [[$out getNet] getITerms] {
+          if {[$load isOutputSignal]} continue
+          set load_inst [$load getInst]
+          set master [[$load_inst getMaster] getName]
+          if {[regexp {^hold\d+$} [$load_inst getName]]} {
+            lappend front $load_inst
+          } elseif {![regexp {^(SDF|DFF)} $master]} {
+            $load disconnect
+            $load connect $head_net
+            incr moved
+          }
+        }
+      }
+    }
+  }
+  puts "moved $moved loads of $chains hold chains at loop registers back onto the registers' own nets"
+}

@@ -54,9 +54,11 @@ proc leaf_nets {port} {
   return $leaves
 }
 
-# Hang each SRAM on a copy of the nearest leaf buffer of its clock
-# The copy is driven by the leaf buffer's own input and stands at the SRAM's clock
-# pin, so the SRAM sees the flops' insertion delay without a long leaf wire.
+# Hang each SRAM on a buffer beside the nearest leaf buffer of its clock
+# The buffer is driven by the leaf buffer's own input and stands at the SRAM's clock
+# pin, so the SRAM sees the flops' insertion delay without a long leaf wire. It is a
+# strong buffer kept from resizing: the SRAM's clock pin is a large load, and a
+# resized copy clocked the SRAMs 7 ps after the latest flop, the end of clk's skew.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -100,10 +102,10 @@ dict for {inst clock_net} $macro_clocks {
       set input $iterm
     }
   }
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
   set macro_x [lindex [center [$inst getBBox]] 0]
   set step [ord::microns_to_dbu 1.0]
-  set buffer_x [expr {$x > $macro_x ? $x + $step : $x - $step - [[$leaf_driver getMaster] getWidth]}]
+  set buffer_x [expr {$x > $macro_x ? $x + $step : $x - $step - [[$buffer getMaster] getWidth]}]
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
@@ -115,6 +117,7 @@ dict for {inst clock_net} $macro_clocks {
     }
   }
   $pin connect $net
+  set_dont_touch [$buffer getName]
   puts [format "%s on a copy of %s, %.1f um from the pin" [string map {\\ {}} [$inst getName]] [$leaf_driver getName] \
     [ord::dbu_to_microns [lindex $best 0]]]
   incr index
@@ -131,6 +134,8 @@ report_clock_skew -digits 1 > $cts_dir/skew_before_repair.rpt
 # Repair setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+keep_hold_off_loops
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

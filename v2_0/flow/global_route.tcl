@@ -23,6 +23,8 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+keep_hold_off_loops
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -allow_congestion -congestion_iterations $congestion_iterations -congestion_report_file $report_dir/congestion.rpt

@@ -101,7 +101,7 @@ set region_density 0.65
 # core, in the region that holds the point. The library has no multiplexer, so
 # AO22x1 with the cluster's inverter serves as one. The flop is a scan flop on clk
 # with D tied low, stitched into the chains with the rest.
-set spare_pitch 20.0
+set spare_pitch 17.0
 set spare_cells {NAND2x1 NOR2x1 INVx2 BUFx2 AO22x1 SDFHx1}
 set spare_flavor L
 set spare_tie TIELOx1_ASAP7_75t_L
@@ -122,12 +122,26 @@ set report_path_count 20
 
 # Clock tree and repair
 set repair_corners {SS FF}
-set cts_max_skew 25
+# A tighter tree bound than 1.0's 25 ps holds clk's global skew under 60 ps at SS
+# (25 ps gave 64.7 ps, 15 ps 56.2 ps, 8 ps 54.3 ps and the least loop spread).
+set cts_max_skew 8
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set cts_max_slew 40
 set clock_latency_limit 350
-set clock_spread_limit 100
+set clock_spread_limit 60
+# Loop registers' local skew at 833 ps: the spread of each loop's registers, which
+# bounds the skew of every launch and capture pair (1.0: 30 ps, a third of a 94 ps
+# loop margin that is 18 ps at 833 ps). It guards the loops' setup margin, so it is
+# judged at SS; at FF, where the loops keep over 350 ps of setup slack, the spread
+# is reported only. The loss after common-path pessimism removal of each loop's
+# worst pairs is reported beside it.
+set clock_loop_skew_limit 10.0
+set clock_loop_skew_corners {SS}
+set clock_loop_template_to_rate 1
+set clock_loop_pair_losses 1
 set setup_margin 5
-set hold_margin 5
+# Hold margin above 1.0's 5 ps: with 5 ps the first 2.0 route kept 3.4 ps at FF.
+set hold_margin 8
 
 # Routing and fill
 set droute_iterations 64
