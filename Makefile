@@ -250,6 +250,12 @@ ci:
 # Everything from a clean checkout, then the whole sign-off of 1.0, 1.1 and 2.0
 # SIGNOFF_FLAGS can add --release or --record to every run.
 SIGNOFF_FLAGS ?=
+# The 2.0 run holds 133,000 placed cells and ran out of memory on 47 GB three times,
+# with the default parallelism and with four cores (four compilers of the gate-level
+# bench at 8 GB each beside the run's own 20 GB), so it takes two.
+# V2_SIGNOFF_FLAGS adds flags to the 2.0 run alone (--record for its first record).
+V2_SIGNOFF_JOBS ?= 2
+V2_SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) clean
@@ -263,7 +269,7 @@ signoff:
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1
 	$(MAKE) v2_finish v2_views
 	$(MAKE) v2_checks
-	signoff run $(V2_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_2_0
+	signoff run $(V2_CONFIG) $(SIGNOFF_FLAGS) $(V2_SIGNOFF_FLAGS) -j $(V2_SIGNOFF_JOBS) --out $(BUILD)/signoff_2_0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(SCAN_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) \

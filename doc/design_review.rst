@@ -138,3 +138,49 @@ block plan, section Change 1.1) against the 1.0 RTL.
      - A CONTROL write acknowledged as ``rst_n`` falls can raise ``reg_ack`` while the core reset clears ``lane_off``, so the first header after the reset can go to the lane that the write turned off. Every core reset turns all lanes on.
      - A ``lane_off`` write is guaranteed to keep headers from its lanes only until the next core reset. The interface states that a core reset clears CONTROL and that software writes CONTROL again after each core reset.
      - ``+test=reset_core`` and ``+test=reset_both``, extended with a CONTROL write of ``lane_off`` at every phase of the start of the core reset. A write that is let finish while the ports close gives only outcomes that the interface allows, so no run can see that fault.
+
+Release 2.0
+-----------
+
+The rows below were found in a review of the plan for release 2.0 (Bistort-DQE
+block plan, section Release 2.0) against the requirements and the 1.0 reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S-1
+     - high
+     - A plain register on a lane's level or summary link, a same-cycle valid/ready pair, drops a beat when the merge's skid fills under backpressure, since the traceback sees the falling ready a cycle late.
+     - A register on a valid/ready link must be a two-entry elastic stage with a registered ready. Placed timing at 833 ps showed no link path missing, so 2.0 adds no register on any link.
+     - Sign-off's gatesim group, which runs every locked run (backpressure and workload among them) on the 2.0 final netlist. ``make v2_link_check``: the locked bench on the 2.0 RTL with a lane-link checker that fails a beat withdrawn, changed, lost or doubled (10,904 level beats checked under backpressure). The planted fault of a plain register on the level link fails the locked backpressure run.
+   * - S-2
+     - high
+     - Taken from sign-off's class table, the loop figures hide that at 833 ps 1.0's cells miss the ACS loop by 10.4 ps and the template-to-rate loop by 32.5 ps. 1.0's worst ACS path carries 52 ps of hold buffers at its capture D pin, and the 30 ps loop skew budget is too wide.
+     - The loops are budgeted from the ACS loop slack report. Synthesis at 833 ps puts SLVT on most loop gates, and after each hold repair every non-register load of a hold chain at a loop register goes back onto the register's net. The loop registers' spread is held to 10 ps at SS.
+     - The 2.0 ACS loop slack report (``make v2_loop_slack``): +85.9 ps and +45.4 ps at SS, no hold buffer on any loop path. The 2.0 clock tree report (``make v2_clock_tree``). ``runs/v2_closure.rst``.
+   * - S-3
+     - high
+     - Spare scan flops with tied inputs on no chain leave the block short of full scan.
+     - The spare flops are stitched into the 16 chains with D tied low. The chains hold 1,332 flops each.
+     - ``make v2_check_floorplan`` (spare cells, ties, clock and scan) and ``make v2_scan_shift`` through every chain of the 2.0 netlist.
+   * - S-4
+     - high
+     - The 1.1 design description gives ``clk`` 0.909 ns, so power, IR drop and the RTL comparison of 2.0 would run at the wrong period or against the wrong RTL.
+     - A 2.0 design description (``v2_0/design.json``) with ``clk`` at 0.833 ns, the 2.0 files and the locked 1.1 run list.
+     - The bench, power, ir and rtl groups of the 2.0 sign-off run.
+   * - S-5
+     - medium
+     - Two fenced lane regions and the shared units at 65% need about 39,382 um2 of the 39,340 um2 core, and registering the rate operands alone would take 2,048 flops of the 3,748-cell headroom.
+     - The regions bound only the first global placement and then open, so the lanes share the elbow. 2.0 adds no RTL change: 108,878 synthesized cells.
+     - ``runs/v2_place_first.rst`` (cells and starting utilization, 62.5% against 1.0's 62.0%) and ``make v2_utilization``.
+   * - S-6
+     - low
+     - A register on the search unit's clamp path moves the clamp reference to S(n+4,0), and U + 4 x EMAX exceeds K.
+     - 2.0 adds no register on the clamp path, so K and the compare bounds stand.
+     - ``make v2_clamp`` (the clamp constant check on the 2.0 source) and the model's bound checks.

@@ -348,6 +348,55 @@ What changes for the chip:
   configuration: setup +28.6 ps at SS, hold +4.3 ps at FF, static IR drop 1.80%,
   power 70.4 mW at the workload, each within 0.2 ps or 0.1 mW of 1.0.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade of the 1.1 function: ``clk`` at 833 ps at SS,
+0.63 V, 100 C, with the OCV, uncertainty and port delays in ps of 1.0. It is laid out
+anew and built by ``make v2_finish v2_views`` into ``build/v2_0``. The committed 2.0
+views are ``views/bistort_dqe_2_0.lef``, ``views/bistort_dqe_2_0_SS.lib`` and
+``views/bistort_dqe_2_0_FF.lib``. The constraints of both modes are in
+``v2_0/constraints``, and ``build/v2_0/views`` holds them resolved against the 2.0
+clock tree.
+
+What stays as in 1.1:
+
+* Ports, pin shapes, pin order and layers, the outline and the notch. Sign-off's
+  frozen group compares the 2.0 final DEF with the 1.1 one on ports, pins, pin order
+  and outline, and the floorplan check compares every pin shape with 1.1's. The pin
+  table below holds for 2.0 as well.
+* The supply pins, the register map and its behaviour (ID reads 0x02), clocks,
+  resets, modes and scan ports. The port budgets in ps are those of 1.1, so only
+  ``clk``'s period changes in the chip's constraints.
+
+What changes for the chip:
+
+* The timing models. The block has a new clock tree (insertion 229.6 to 286.6 ps at
+  SS, 145.0 to 187.3 ps at FF, against 204.5 to 302.2 ps and 130.9 to 193.1 ps in
+  1.0), so every arc of the Liberty views moves. Read the 2.0 views, built from the
+  2.0 layout, for chip timing.
+* Power at the workload: POWER_2_0.
+* The layout inside the outline. Each lane sits beside its own memories (the
+  Bistort-DQE block plan, section Release 2.0), so the abstract's obstructions and
+  the GDS differ from 1.1's.
+* Spare cells. 107 clusters of spare cells stand on a 17 um grid over the whole
+  core, each a NAND2x1, NOR2x1, INVx2, BUFx2, AO22x1 and SDFHx1 with a TIELOx1 that
+  ties every input low. A later fix can be made in the metal layers alone by taking
+  an input off the tie net. The spare flops are clocked by ``clk`` and stand in the
+  scan chains, so every chain holds 1,332 flops in 2.0 (the lengths are in
+  ``build/v2_0/scan/chains.rpt``). ``doc/spare_cells_2_0.rst`` lists every spare by
+  name and place (``make v2_spare_cells``).
+
+The 2.0 Vt mix and ACS loop slack reports are committed as
+``doc/reports/vt_mix_2_0.txt`` and ``doc/reports/loop_slack_2_0.txt``
+(``make v2_handoff_reports``). SLVT is 20.3% of 127,984 cells, against 32%, and no
+hold buffer sits on a loop path.
+
+.. include:: reports/loop_slack_2_0.txt
+   :literal:
+   :start-after: Worst of each kind
+   :end-before: Worst local skew
+
 Reports
 -------
 

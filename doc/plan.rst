@@ -722,3 +722,124 @@ The plan counts 68 cells for the change at LANES = 2: 8 flops, 25 gates in the
 register bank (decode, the CONTROL write and the read corrections), 5 in dispatch
 and 15 a lane for the busy counts. It allows up to 32 repair buffers. The sign-off configuration
 of 1.1 bounds the cells added at 100, and the cells removed and moved at 0.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.1 function closed at 1.2 GHz (833 ps) at SS, 0.63 V, 100 C, with
+the OCV, uncertainty and port delays in ps of 1.0. It is a drop-in for 1.1: the
+outline, pins, pin order, supply and register map are those of 1.1, and ID still
+reads 0x02. The block is synthesized again from the 1.1 copy of the RTL and laid out
+anew. The 2.0 constraints, design description and flow are in ``v2_0/``, and ``make``
+builds them in ``build/v2_0``. The 1.0 RTL, constraints and flow and the 1.1 ECO stay
+as released.
+
+Source and budget
+~~~~~~~~~~~~~~~~~
+
+Synthesis at 833 ps gives 108,878 cells (1.1: 106,252), 18.2% of them SLVT, and puts
+SLVT on most gates of both loops. The first placement at 833 ps on the 2.0
+floorplan missed on eight endpoints, all feed-forward paths inside lane 0's trellis
+(the position taps into the edge costs, -22.9 ps). Every F stage, the rate-entry
+fan-out and both loops met at placement, and the first full route met setup and
+hold. 2.0 therefore adds no pipeline register and has no RTL patch of its own, and
+the S-1 and S-6 cases (a register on a lane link, a register on the clamp path)
+do not arise. ``runs/v2_place_first.rst`` gives the paths by class beside 1.0's at
+909 ps.
+
+.. list-table:: Loops at 833 ps, worst setup slack at SS from the ACS loop slack report
+   :header-rows: 1
+
+   * - Loop
+     - 1.0's cells
+     - 2.0
+   * - Add-compare-select
+     - -10.4 ps
+     - +85.9 ps
+   * - Template-to-rate
+     - -32.5 ps
+     - +45.4 ps
+
+Floorplan
+~~~~~~~~~
+
+Each lane is a placement region beside its three macros, along the data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area
+     - Macros
+   * - ``lane0``
+     - South-east arm and the elbow east of x = 74.6 um
+     - Survivor memory on the south edge at the arm's root, pins west toward the
+       traceback and the output merge. Coefficient pair on the east edge, pins west
+   * - ``lane1``
+     - North-west arm and the elbow north of y = 52.6 um
+     - Survivor memory along the notch's west-facing edge at the arm's root, pins
+       west. Coefficient pair on the north edge, pins facing across a 10 um channel
+   * - ``shared``
+     - The elbow's south-west corner, 3,790 um2
+     - Rate tables on the south edge, with the rate loader, the register port and
+       bank and the reset synchronizers
+
+The split of the elbow follows from the synthesized area of each region's members:
+the area grows by 1.18 to the routed layout (1.1's lanes went from 7,560 to about
+8,930 um2), fills the region's rows to 65%, and the macros count with their 2 um
+halos. Lane 0 needs 17,591 um2 and lane 1 17,558 um2, which leaves 3,790 um2 for the
+2,573 um2 that the shared corner needs. Dispatch belongs to lane 0's region, under
+the coefficient pins, and the output merge to lane 1's, by the level and summary
+pins. Combinational cells join the region of the registers they drive.
+
+The layout tool closes a region that holds cells to every other cell, and the
+buffers that timing-driven placement, the clock tree and repair add belong to no
+region. The regions therefore bound only a first global placement by wire length.
+Their groups are then taken off, and placement goes on from those places by
+timing and congestion, so the lanes share the elbow rather than fence it. The
+regions stay in the DEF, empty, and the floorplan check reads them from there.
+Starting utilization is 62.5% of the L-shaped core (1.0: 62.0%), and 67.5% after
+routing.
+
+Spare cells stand on a 17 um grid over every region, away from the macros: a
+cluster of NAND2x1, NOR2x1, INVx2, BUFx2, AO22x1 and SDFHx1 with a TIELOx1 that ties
+every input. The library has no multiplexer, so AO22x1 with the cluster's inverter
+serves as one. The 107 clusters hold 642 spare cells (0.5% of the cells). The spare
+flops are on ``clk`` with D tied low and are stitched with the rest, so the 16 chains
+hold 1,332 flops each. The integration notes list every spare by name and place.
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table:: Clock budgets of 2.0, judged at SS
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Derivation
+   * - Global skew of ``clk``
+     - 60 ps
+     - Cross-region paths and port registers keep their time at 833 ps (1.0: 97.7 ps
+       against the flow's 100 ps)
+   * - Spread of each lane's cost registers, and of its template and edge-cost
+       registers
+     - 10 ps
+     - 1.0's 30 ps was a third of a 94 ps loop margin, which is 18 ps at 833 ps with
+       1.0's cells. The spread bounds the skew of every launch and capture pair of
+       the loop. At FF, where the loops keep over 350 ps of setup slack, it is
+       reported only
+   * - Port registers against their clock's mean arrival
+     - 30 ps
+     - As in 1.0
+
+``make v2_clock_tree`` also reports insertion delay, and for each lane and loop the
+skew that the worst pairs lose after common-path pessimism removal. That loss is
+14 to 16 ps at SS in 2.0, most of it the 5% derate on the two tree levels that a pair
+does not share below the trellis clock gate. It is not judged: the loops keep
+45 ps with it.
+
+The tree is built with a bound of 8 ps, and each SRAM hangs on a BUFx12f beside its
+nearest leaf buffer, kept from resizing. After each hold repair, every load of a
+hold chain at a loop register that is no register pin goes back onto the register's
+own net, so that the buffers stay on the branch that needs them, and hold is
+repaired again. Hold is repaired to 8 ps. ``runs/v2_closure.rst`` records each step.

@@ -32,3 +32,11 @@ signoff_1_1_second,a7808c3,whole sign-off of 1.1 with --record,28.6,0.0,4.3,0,0,
 ci_1_1,a7808c3,CI from a fresh clone,22.9,0.0,4.6,0,0,119957,18667,".ci/run with an empty home: passed in 13.2 minutes, with the 1.1 lock, design and bench groups and the ECO's route check."
 release_1_1_fresh_clone,bc14487,make signoff SIGNOFF_FLAGS=--release from a fresh clone,28.6,0.0,4.3,0,0,106252,18667,"Release runs of both levels: SIGNOFF PASS bistort_dqe (31 passed) and bistort_dqe_1_1 (32 passed), record 16 of 16 each, 77 minutes."
 release_1_1_plain_make,bc14487,make signoff from a fresh clone,28.6,0.0,4.3,0,0,106252,18667,"SIGNOFF PASS bistort_dqe (31 passed) and bistort_dqe_1_1 (32 passed), record 16 of 16 each, 82 minutes."
+v2_place_first,e8e0251,placement,-22.9,-87.5,13.7,,,119597,25210,"First 2.0 placement at 833 ps: eight endpoints in lane 0's trellis miss (position taps to edge costs); every F stage and both loops meet (runs/v2_place_first.rst)."
+v2_route_first,e8e0251,detailed route,18.3,0.0,3.4,0,0,130027,26164,"First 2.0 route, no RTL change: clk global skew 64.7 ps at SS, 4 hold buffers on two template-to-rate paths, spares 0.41%."
+v2_signoff_slack_first,e8e0251,sign-off slack and electrical,21.3,,3.7,,,,,"All 36 slack and 13 electrical items passed on the first 2.0 route."
+v2_tree_trials,,detailed route,15.5,,-1.1,0,,,,"Five tree settings in build folders of their own (bound 15 and 8 ps, clusters of 64, two tree repairs): global skew 54.0 to 62.0 ps; the bound of 8 ps taken (runs/v2_closure.rst)."
+v2_route_closed,479e543,detailed route,10.9,0.0,7.1,0,0,133519,26542,"Bound 8 ps, BUFx12f at the SRAM clocks, hold margin 8 ps, hold buffers kept off the loops, 107 spare clusters: global skew 57.0 ps, no hold buffer on a loop path."
+v2_signoff_slack_closed,479e543,sign-off slack and electrical,16.8,,6.2,,,,,"All 36 slack and 13 electrical items passed."
+v2_slvt_loops_trial,,detailed route,16.9,0.0,6.7,0,,,,"SLVT on every LVT cell of the 32 worst loop paths (556 cells): loop slack 42.2 ps against 45.4 ps, a hold buffer back on a loop path; left out."
+v2_signoff_whole_killed,ebe18b9,whole sign-off,,,,,,,,"Killed by the kernel's out-of-memory handler after 11 minutes, when a rebuild of 1.0 and 1.1 was started beside it; run again alone."

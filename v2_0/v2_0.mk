@@ -280,3 +280,10 @@ v2_link_check: $(V2_RTL_LIST) $(ECO_RTL_LIST)
 	  python3 tests/tb/run_bench.py --binary $(V2_LINK_DIR)/obj/Vbistort_dqe_tb --period-ns 0.833 \
 	    --logs $(V2_LINK_DIR)/logs --only $$run || exit 1; \
 	done
+
+# Hand-off reports of 2.0, copied into the integration notes
+.PHONY: v2_handoff_reports
+v2_handoff_reports: v2_vt_mix_report v2_loop_slack
+	mkdir -p doc/reports
+	cp $(V2_REPORTS_DIR)/vt_mix.txt doc/reports/vt_mix_2_0.txt
+	cp $(V2_REPORTS_DIR)/loop_slack.txt doc/reports/loop_slack_2_0.txt
