@@ -40,3 +40,8 @@ v2_route_closed,479e543,detailed route,10.9,0.0,7.1,0,0,133519,26542,"Bound 8 ps
 v2_signoff_slack_closed,479e543,sign-off slack and electrical,16.8,,6.2,,,,,"All 36 slack and 13 electrical items passed."
 v2_slvt_loops_trial,,detailed route,16.9,0.0,6.7,0,,,,"SLVT on every LVT cell of the 32 worst loop paths (556 cells): loop slack 42.2 ps against 45.4 ps, a hold buffer back on a loop path; left out."
 v2_signoff_whole_killed,ebe18b9,whole sign-off,,,,,,,,"Killed by the kernel's out-of-memory handler after 11 minutes, when a rebuild of 1.0 and 1.1 was started beside it; run again alone."
+v2_signoff_whole_killed_2,ebe18b9,whole sign-off,,,,,,,,"Run alone with the default parallelism: killed by the out-of-memory handler after 8 minutes, the run holding 25 GB; 13 groups had passed."
+v2_signoff_whole_killed_3,ebe18b9,whole sign-off -j 4,,,,,,,,"Killed by the out-of-memory handler after 24 minutes, while four compilers of the gate-level bench took 8 GB each beside the run's 20 GB; make signoff now runs 2.0 on two cores."
+v2_checks,479e543,own checks of the 2.0 layout,,,,,,,,"make v2_checks passed: route, floorplan with the 2.0 rules, utilization, clock tree, loop slack, Vt mix, shift holds, four-state reset on RTL and netlist, scan shift of 16 chains, equivalence (EQUIVALENT in 34 s), clamp, lane-link checker."
+release_2_0_fresh_clone,af58aa9,make signoff SIGNOFF_FLAGS=--release from a fresh clone,16.8,,6.2,0,0,108878,,"1.0 SIGNOFF PASS (31 passed) and 1.1 SIGNOFF PASS (32 passed); v2_checks passed; the 2.0 release run stopped with SIGNOFF ERROR, since a release run cannot write the first record. Builds byte-equal to the working build."
+v2_signoff_record,af58aa9,"sign-off bench, size, slack, power, exceptions, constrained, routing with --record, -j 2",16.8,,6.2,,,108878,,"7 groups passed, 11 figures recorded; power 77.8 mW at the workload; 88 minutes. No whole 2.0 run has printed SIGNOFF PASS."

@@ -27,3 +27,14 @@ bistort_dqe_1_1,setup_slack_ns,0.0286
 bistort_dqe_1_1,synth_cells,106252
 bistort_dqe_1_1,timed_endpoints,86658
 bistort_dqe_1_1,wire_length_um,848502
+bistort_dqe_2_0,bench_lane_block_cycles,1190
+bistort_dqe_2_0,excepted_endpoints,206
+bistort_dqe_2_0,exceptions,8
+bistort_dqe_2_0,hold_slack_ns,0.006232
+bistort_dqe_2_0,max_delays_ns,0.833
+bistort_dqe_2_0,period_ns,0.833
+bistort_dqe_2_0,power_mw,77.7577
+bistort_dqe_2_0,setup_slack_ns,0.016833
+bistort_dqe_2_0,synth_cells,108870
+bistort_dqe_2_0,timed_endpoints,86936
+bistort_dqe_2_0,wire_length_um,831730

@@ -21,7 +21,11 @@ coloured by unit, and the eight SRAM macros labelled by role. Registers and cloc
 gates take their unit from their names. Unnamed logic cells take the unit of the
 registers that they drive. The routed view is `doc/layout_routed.png`.
 
-**Status: signed off, released as 1.0 (commit edbfed9) and 1.1 (commit bc14487).**
+**Status: 1.0 (commit edbfed9) and 1.1 (commit bc14487) are signed off and released.
+Release 2.0 is laid out and its own checks pass, but it is not signed off: no whole
+2.0 sign-off run has printed SIGNOFF PASS (section Release 2.0).** A fresh clone of
+commit af58aa9 ran `make signoff SIGNOFF_FLAGS=--release`, and 1.0 and 1.1 printed
+SIGNOFF PASS again from builds byte-equal to the released ones.
 For 1.0, the third whole sign-off run
 printed SIGNOFF PASS on the layout of commit 6c17b4a and wrote the record
 (`runs/signoff_third_whole.rst`), and a fresh-clone `make signoff` of commit fa18ccb
@@ -230,8 +234,39 @@ the south-east arm and the east side of the elbow, lane 1 over the north-west ar
 the north side of the elbow, the rate tables and shared units in the elbow's
 south-west corner, and each traceback beside its survivor memory.
 
-The sign-off status of 2.0 is given in the status line above and in
-`runs/release_2_0.rst`.
+Release 2.0 is not signed off. Every sign-off group has passed on the 2.0 layout,
+but in separate runs: a whole run ran out of the machine's 47 GB three times (the
+record in `runs/runs.csv`), a release run cannot write the first record, and the
+recording run of the bench, size, slack, power, exceptions, constrained and routing
+groups (on two cores) took 88 minutes, which left no time for the release run. The
+groups that passed in the killed whole runs were rebuilt, lock, size, placement,
+structure, coverage, bench, design, frozen (ports, pins, pin order and outline
+against the 1.1 final DEF), grid, mutants, macros, equiv, crossings and gatesim. Not
+yet seen passing on 2.0: ir, drc, lvs, parasitics, clocks, sdc, corners, rtl, goals
+and faults. The next step is `signoff run signoff/bistort_dqe_2_0.toml --release -j 2`
+on the build of commit af58aa9 plus the record, or a fresh-clone `make signoff`.
+Power at the workload is 77.8 mW (1.1: 70.4 mW at 909 ps).
+
+| Target (specification) | Release 2.0 at 833 ps | Release 1.1 at 909 ps | Status |
+|---|---|---|---|
+| Core clock at SS with OCV, setup | +16.8 ps (func, SS) | +28.6 ps | met |
+| Hold at FF and SS, 8 ps uncertainty | +6.2 ps (FF) | +4.3 ps (FF) | met |
+| ACS loop in one cycle, no exception | +85.9 ps ACS, +45.4 ps template-to-rate at SS, no hold buffer on a loop path (`make v2_loop_slack`) | +65.5, +43.5 ps | met |
+| Global skew of `clk` at SS, at most 60 ps (plan) | 57.0 ps, insertion 229.6 to 286.6 ps (`make v2_clock_tree`) | 97.7 ps against the flow's 100 ps | met |
+| Loop registers' spread at SS, at most 10 ps (plan) | 3.7 ps (cost registers), 6.2 ps (template and edge-cost registers) | 8.2 ps against 30 ps | met |
+| Port registers within 30 ps of the mean arrival | 25.1 ps (SS) | 27.9 ps | met |
+| Lane cycles a 32x32 block, at most 1,400 | 1,190 | 1,190 | met |
+| SLVT at most 32% of cells | 20.3% of 127,984 cells | 16.1% of 119,957 | met |
+| 16 balanced scan chains, spares stitched | 16 chains of 1,332 flops, shift simulation passes | 1,324 and 1,325 | met |
+| Spare cells, about 0.5% | 642 spares in 107 clusters, tied, in every region | none | met |
+| Starting utilization (1.0: 62.0%) | 62.5% at the start of placement, 67.5% after routing | 62.0%, 65.7% | reported |
+| Synthesized cells, at most about 110,000 for one sign-off run | 108,878 | 106,252 | met |
+| Drop-in for 1.1: ports, pins, pin order, outline | sign-off's frozen group against the 1.1 final DEF | (1.1 against 1.0) | met |
+| Equivalence of the final netlist | `make v2_equivalence` proved it equal to the 1.1 copy of the RTL (34 s) | not decided | met |
+
+Timing rows come from the slack and electrical groups on the layout of commit
+479e543 (`runs/v2_closure.rst`), which the release build repeats byte for byte,
+and the clock, loop and scan rows from `make v2_checks` on that layout.
 
 ## Building and testing
 
