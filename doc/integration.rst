@@ -375,7 +375,11 @@ What changes for the chip:
   SS, 145.0 to 187.3 ps at FF, against 204.5 to 302.2 ps and 130.9 to 193.1 ps in
   1.0), so every arc of the Liberty views moves. Read the 2.0 views, built from the
   2.0 layout, for chip timing.
-* Power at the workload: POWER_2_0.
+* Power at the workload: 77.8 mW at TT in functional mode over the testbench's
+  workload run with ``clk`` at 833 ps (62.9 mW of it in the SRAM macros, 4.3 mW in
+  the clock network), in the 2.0 recording run of the sign-off power group at
+  commit af58aa9, against 70.4 mW for 1.1 at 909 ps. The workload takes 43.6 us at
+  833 ps and 3.39 uJ.
 * The layout inside the outline. Each lane sits beside its own memories (the
   Bistort-DQE block plan, section Release 2.0), so the abstract's obstructions and
   the GDS differ from 1.1's.
