@@ -380,6 +380,9 @@ What changes for the chip:
   the clock network), in the 2.0 recording run of the sign-off power group at
   commit af58aa9, against 70.4 mW for 1.1 at 909 ps. The workload takes 43.6 us at
   833 ps and 3.39 uJ.
+* Static IR drop with the same bump points as 1.1 (section Power): 2.10% on
+  ``VDD`` (14.7 mV) and 1.62% on ``VSS`` (11.3 mV) in the 2.0 release run of commit
+  02a47e5 (``runs/release_2_0.rst``), against 1.80% each in 1.1 and the limit of 3%.
 * The layout inside the outline. Each lane sits beside its own memories (the
   Bistort-DQE block plan, section Release 2.0), so the abstract's obstructions and
   the GDS differ from 1.1's.
@@ -390,6 +393,36 @@ What changes for the chip:
   scan chains, so every chain holds 1,332 flops in 2.0 (the lengths are in
   ``build/v2_0/scan/chains.rpt``). ``doc/spare_cells_2_0.rst`` lists every spare by
   name and place (``make v2_spare_cells``).
+
+The 2.0 hand-off views are built from the 2.0 layout by ``make v2_finish v2_views
+v2_handoff_reports`` from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout (GDS, with the cells' layouts)
+     - ``build/v2_0/final/bistort_dqe.gds``
+   * - Placed and routed DEF
+     - ``build/v2_0/final/9_final.def``
+   * - Abstract (LEF)
+     - ``build/v2_0/views/bistort_dqe.lef``, committed as ``views/bistort_dqe_2_0.lef``
+   * - Timing at SS (0.63 V, 100 C)
+     - ``build/v2_0/views/bistort_dqe_SS.lib``, committed as ``views/bistort_dqe_2_0_SS.lib``
+   * - Timing at FF (0.77 V, 0 C)
+     - ``build/v2_0/views/bistort_dqe_FF.lib``, committed as ``views/bistort_dqe_2_0_FF.lib``
+   * - Netlist without fillers
+     - ``build/v2_0/views/bistort_dqe.v``
+   * - Parasitics
+     - ``build/v2_0/views/bistort_dqe.spef``
+   * - Constraints, ``func`` and ``shift``
+     - ``build/v2_0/views/bistort_dqe_func.sdc``, ``build/v2_0/views/bistort_dqe_shift.sdc``
+   * - Vt mix and ACS loop slack
+     - ``doc/reports/vt_mix_2_0.txt``, ``doc/reports/loop_slack_2_0.txt``
+
+Each timing view is written in a session of its own with only its corner loaded,
+from the functional constraints without the inputs' driving cell, as in 1.0.
 
 The 2.0 Vt mix and ACS loop slack reports are committed as
 ``doc/reports/vt_mix_2_0.txt`` and ``doc/reports/loop_slack_2_0.txt``

@@ -28,6 +28,9 @@ bistort_dqe_1_1,synth_cells,106252
 bistort_dqe_1_1,timed_endpoints,86658
 bistort_dqe_1_1,wire_length_um,848502
 bistort_dqe_2_0,bench_lane_block_cycles,1190
+bistort_dqe_2_0,cell_area_um2,19358.8
+bistort_dqe_2_0,core_area_um2,52806.7
+bistort_dqe_2_0,die_area_um2,53804
 bistort_dqe_2_0,excepted_endpoints,206
 bistort_dqe_2_0,exceptions,8
 bistort_dqe_2_0,hold_slack_ns,0.006232

@@ -1,0 +1,197 @@
+Release 2.0
+===========
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.1 (``clk`` at 833 ps at SS,
+0.63 V, 100 C). Its release commit is 02a47e5; releases 1.0 (commit edbfed9) and
+1.1 (commit bc14487) stay as released. The release build is a fresh clone of
+02a47e5 with an empty ``build/`` folder, on which ``make signoff
+SIGNOFF_FLAGS=--release`` cleaned, rebuilt and signed off 1.0 and then 1.1 as in
+``runs/release_1_1.rst``, then built the 2.0 copy of the 1.1 source, its synthesis,
+floorplan, placement, chains, clock tree, routes, GDS and views (``make v2_finish
+v2_views``), ran the 2.0 own checks (``make v2_checks``) and ``signoff run
+signoff/bistort_dqe_2_0.toml --release -j 2``. The make run started at 15:45 and
+the 1.0 and 1.1 runs had both printed SIGNOFF PASS by 17:20.
+
+Release 1.0 run
+---------------
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  size         2 of 2 items passed, 37 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 51 s
+   PASS  placement    4 of 4 items passed, 66 s
+   PASS  coverage     3 of 3 items passed, 69 s
+   PASS  bench        15 of 15 items passed, 74 s
+   PASS  structure    7 of 7 items passed, 80 s
+   PASS  grid         7 of 7 items passed, 111 s
+   PASS  equiv        6 of 6 items passed, 536 s
+   PASS  gatesim      22 of 22 items passed, 679 s
+   PASS  crossings    5 of 5 items passed, 691 s
+   PASS  parasitics   3 of 3 items passed, 841 s
+   PASS  electrical   13 of 13 items passed, 842 s
+   PASS  slack        36 of 36 items passed, 847 s
+   PASS  corners      11 of 11 items passed, 847 s
+   PASS  mutants      2 of 2 items passed, 908 s
+   PASS  lvs          7 of 7 items passed, 935 s
+   PASS  drc          3 of 3 items passed, 1051 s
+   PASS  power        4 of 4 items passed, 1118 s
+   PASS  macros       11 of 11 items passed, 1120 s
+   PASS  ir           2 of 2 items passed, 1316 s
+   PASS  rtl          7 of 7 items passed, 1648 s
+   PASS  exceptions   3 of 3 items passed, 1883 s
+   PASS  constrained  19 of 19 items passed, 1884 s
+   PASS  clocks       16 of 16 items passed, 1884 s
+   PASS  sdc          21 of 21 items passed, 1884 s
+   PASS  routing      6 of 6 items passed, 2333 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 141 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bistort_dqe: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.1 run
+---------------
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 53 s
+   PASS  placement    4 of 4 items passed, 72 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  coverage     3 of 3 items passed, 85 s
+   PASS  structure    7 of 7 items passed, 97 s
+   PASS  bench        16 of 16 items passed, 111 s
+   PASS  grid         7 of 7 items passed, 155 s
+   PASS  crossings    5 of 5 items passed, 442 s
+   PASS  macros       11 of 11 items passed, 447 s
+   PASS  mutants      2 of 2 items passed, 452 s
+   PASS  frozen       5 of 5 items passed, 544 s
+   PASS  equiv        6 of 6 items passed, 667 s
+   PASS  gatesim      24 of 24 items passed, 842 s
+   PASS  lvs          7 of 7 items passed, 1098 s
+   PASS  electrical   13 of 13 items passed, 1192 s
+   PASS  parasitics   3 of 3 items passed, 1199 s
+   PASS  slack        36 of 36 items passed, 1235 s
+   PASS  corners      11 of 11 items passed, 1235 s
+   PASS  drc          3 of 3 items passed, 1280 s
+   PASS  power        4 of 4 items passed, 1418 s
+   PASS  rtl          7 of 7 items passed, 1843 s
+   PASS  exceptions   3 of 3 items passed, 2139 s
+   PASS  constrained  19 of 19 items passed, 2139 s
+   PASS  clocks       16 of 16 items passed, 2140 s
+   PASS  sdc          21 of 21 items passed, 2140 s
+   PASS  ir           2 of 2 items passed, 2181 s
+   PASS  routing      6 of 6 items passed, 2635 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 176 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bistort_dqe_1_1: 32 passed; not applicable: antenna, levels
+
+Both printed SIGNOFF PASS with the record check passing 16 of 16, and their final
+DEFs and GDS came out byte-equal to the released builds (1.0 DEF ``df36934c...``,
+GDS ``17c40860...``; 1.1 DEF ``49f4abf5...``, GDS ``b70e27d1...``; the full sums are
+in ``runs/release_1_1.rst``).
+
+Release 2.0 run
+---------------
+
+``make v2_checks`` passed on the way. The 2.0 run then took 2 hours 38 minutes on
+two cores (the whole make run 260 minutes):
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  size         2 of 2 items passed, 53 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 72 s
+   PASS  structure    7 of 7 items passed, 89 s
+   PASS  design       14 of 14 items passed, 121 s
+   PASS  crossings    5 of 5 items passed, 475 s
+   PASS  grid         7 of 7 items passed, 691 s
+   PASS  equiv        6 of 6 items passed, 691 s
+   PASS  lvs          7 of 7 items passed, 729 s
+   PASS  frozen       4 of 4 items passed, 950 s
+   PASS  bench        16 of 16 items passed, 1600 s
+   PASS  power        4 of 4 items passed, 4489 s
+   PASS  parasitics   3 of 3 items passed, 4970 s
+   PASS  electrical   13 of 13 items passed, 4971 s
+   PASS  slack        36 of 36 items passed, 4973 s
+   PASS  corners      11 of 11 items passed, 4973 s
+   PASS  ir           2 of 2 items passed, 5037 s
+   PASS  macros       11 of 11 items passed, 5149 s
+   PASS  rtl          7 of 7 items passed, 5231 s
+   PASS  coverage     3 of 3 items passed, 5263 s
+   PASS  exceptions   3 of 3 items passed, 6751 s
+   PASS  clocks       16 of 16 items passed, 6751 s
+   PASS  constrained  19 of 19 items passed, 6752 s
+   PASS  sdc          21 of 21 items passed, 6752 s
+   PASS  routing      6 of 6 items passed, 6887 s
+   PASS  gatesim      24 of 24 items passed, 7656 s
+   PASS  drc          3 of 3 items passed, 8843 s
+   PASS  mutants      2 of 2 items passed, 9051 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 178 s
+   FAIL  record       12 of 13 items passed, 0 s
+           fail listed: 3 figures are not in runs/signoff.csv (--record writes them): cell_area_um2, core_area_um2, die_area_um2
+   SIGNOFF FAIL bistort_dqe_2_0 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+Every group that judges the layout passed, with the frozen group applying (ports,
+pins, pin order and outline, 0 changes each against the 1.1 final DEF). The run is
+nevertheless SIGNOFF FAIL, since its record check found three figures that the
+record did not yet hold (``cell_area_um2``, ``core_area_um2``, ``die_area_um2``):
+the recording run of commit af58aa9 ran seven groups without ``placement``, which
+measures them. A run of the placement group alone with ``--record`` (31 s, on the
+same fresh build) then wrote them to ``runs/signoff.csv``: die 53,804 um2, core
+52,806.7 um2, cells 19,358.8 um2. The other twelve figures of the release run
+matched the record. **Release 2.0 is therefore not signed off**: the release run has
+to be repeated on the commit that holds the completed record.
+
+Figures of the 2.0 release run:
+
+* Static IR drop, ideal supplies at the 36 bump points of each rail: VDD 2.10%
+  (14.7 mV at lane 0's second coefficient SRAM), VSS 1.62% (11.3 mV), against 3%.
+* DRC: 0 judged violations on 116 of 576 windows (118,673 markers in the 14 rules
+  that stock blocks break too, not judged); LVS 7 of 7 (0 shorts, 0 opens of the
+  traced nets).
+* Coverage 100% of 983 lines and 100% of 453 branches. Mutants 30 of 30 and 19 of
+  20 caught; survivor 94 as in 1.1.
+* The four planted 2.0 faults were caught: lane 1's macros in the south-west corner
+  (floorplan check), a spare cell's input floating (floorplan check's spare ties),
+  a multicycle path on the template-to-rate loop (loop slack report, exit 2) and a
+  plain register on the level link (the locked backpressure run fails).
+* The RTL comparison's note: 5,739 of 64,637 compare points rest on 20,000 random
+  cycles.
+
+Release build outputs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``build/v2_0/final/bistort_dqe.gds``
+     - 191,724,790
+     - ``fc6e1874bda2631108f693a888243e92fd1e33aa2e2e24af66bc0791a50169bc``
+   * - ``build/v2_0/final/9_final.def``
+     - 174,484,904
+     - ``b26086a6605e68b45b6984e88f1920fbc3e445c64c5f9c5c0cfd66139b64abdb``
+   * - ``build/v2_0/views/bistort_dqe.v``
+     - 17,233,833
+     - ``afcc1852b294d212ca9ff47faaab4acdb22a1ddf8b0825ae329b0318e3ab6d9a``
+   * - ``build/v2_0/views/bistort_dqe.spef``
+     - 152,297,203
+     - ``87897524d24ec3fa1519b55c689c45eea20021208cbbff26b0a8acde5556b39a``
+
+These equal the build of the recording run, and the built 2.0 LEF and Liberty views
+equal the committed ones (``rebuilt``, 3 of 3).

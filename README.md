@@ -22,10 +22,12 @@ gates take their unit from their names. Unnamed logic cells take the unit of the
 registers that they drive. The routed view is `doc/layout_routed.png`.
 
 **Status: 1.0 (commit edbfed9) and 1.1 (commit bc14487) are signed off and released.
-Release 2.0 is laid out and its own checks pass, but it is not signed off: no whole
-2.0 sign-off run has printed SIGNOFF PASS (section Release 2.0).** A fresh clone of
-commit af58aa9 ran `make signoff SIGNOFF_FLAGS=--release`, and 1.0 and 1.1 printed
-SIGNOFF PASS again from builds byte-equal to the released ones.
+Release 2.0 is not signed off (section Release 2.0).** A fresh clone of commit 02a47e5
+ran `make signoff SIGNOFF_FLAGS=--release` (`runs/release_2_0.rst`): 1.0 and 1.1
+printed SIGNOFF PASS from builds byte-equal to the released ones, and in the 2.0
+release run every group that judges the layout passed, frozen included, but its
+record check failed on three area figures that the record did not yet hold. They
+have since been recorded, and the 2.0 release run is to be repeated.
 For 1.0, the third whole sign-off run
 printed SIGNOFF PASS on the layout of commit 6c17b4a and wrote the record
 (`runs/signoff_third_whole.rst`), and a fresh-clone `make signoff` of commit fa18ccb
@@ -234,18 +236,20 @@ the south-east arm and the east side of the elbow, lane 1 over the north-west ar
 the north side of the elbow, the rate tables and shared units in the elbow's
 south-west corner, and each traceback beside its survivor memory.
 
-Release 2.0 is not signed off. Every sign-off group has passed on the 2.0 layout,
-but in separate runs: a whole run ran out of the machine's 47 GB three times (the
-record in `runs/runs.csv`), a release run cannot write the first record, and the
-recording run of the bench, size, slack, power, exceptions, constrained and routing
-groups (on two cores) took 88 minutes, which left no time for the release run. The
-groups that passed in the killed whole runs were rebuilt, lock, size, placement,
-structure, coverage, bench, design, frozen (ports, pins, pin order and outline
-against the 1.1 final DEF), grid, mutants, macros, equiv, crossings and gatesim. Not
-yet seen passing on 2.0: ir, drc, lvs, parasitics, clocks, sdc, corners, rtl, goals
-and faults. The next step is `signoff run signoff/bistort_dqe_2_0.toml --release -j 2`
-on the build of commit af58aa9 plus the record, or a fresh-clone `make signoff`.
-Power at the workload is 77.8 mW (1.1: 70.4 mW at 909 ps).
+Release 2.0 is not signed off. The release run in a fresh-clone `make signoff
+SIGNOFF_FLAGS=--release` of commit 02a47e5 (`runs/release_2_0.rst`) printed
+
+    SIGNOFF PASS bistort_dqe: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bistort_dqe_1_1: 32 passed; not applicable: antenna, levels
+    SIGNOFF FAIL bistort_dqe_2_0 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+Every 2.0 group that judges the layout passed, among them frozen (ports, pins, pin
+order and outline against the 1.1 final DEF, 0 changes each), ir, drc, lvs, clocks,
+sdc, corners, rtl, goals and the four planted faults. The record check failed since
+the recording run had not measured the die, core and cell areas; a `--record` run of
+the placement group wrote them (`runs/signoff.csv`). The 2.0 release run on the
+commit that holds them is still to be made (2 hours 38 minutes on two cores). Power
+at the workload is 77.8 mW (1.1: 70.4 mW at 909 ps).
 
 | Target (specification) | Release 2.0 at 833 ps | Release 1.1 at 909 ps | Status |
 |---|---|---|---|
@@ -263,10 +267,17 @@ Power at the workload is 77.8 mW (1.1: 70.4 mW at 909 ps).
 | Synthesized cells, at most about 110,000 for one sign-off run | 108,878 | 106,252 | met |
 | Drop-in for 1.1: ports, pins, pin order, outline | sign-off's frozen group against the 1.1 final DEF | (1.1 against 1.0) | met |
 | Equivalence of the final netlist | `make v2_equivalence` proved it equal to the 1.1 copy of the RTL (34 s) | not decided | met |
+| Static IR drop, at most 3% per rail, scaled macro budgets | 2.10% VDD (14.7 mV), 1.62% VSS (11.3 mV) | 1.80%, 1.80% | met |
+| DRC and LVS decks | 0 judged DRC violations, LVS 7 of 7 | passed | met |
+| Coverage, 90% of lines and branches | 100% and 100% | 100% and 100% | met |
+| Mutants | 30 of 30 and 19 of 20 caught (survivor 94) | 30 of 30 and 19 of 20 | met |
+| Planted 2.0 faults | 4 of 4 caught by sign-off's faults group | 3 of 3 (1.1's) | met |
 
 Timing rows come from the slack and electrical groups on the layout of commit
-479e543 (`runs/v2_closure.rst`), which the release build repeats byte for byte,
-and the clock, loop and scan rows from `make v2_checks` on that layout.
+479e543 (`runs/v2_closure.rst`), which the release build repeats byte for byte, and
+the 2.0 release run of commit 02a47e5 gave the same setup and hold figures. The IR,
+DRC, LVS, coverage, mutant and fault rows come from that release run, and the clock,
+loop and scan rows from `make v2_checks` on that layout.
 
 ## Building and testing
 
