@@ -195,3 +195,57 @@ Release build outputs
 
 These equal the build of the recording run, and the built 2.0 LEF and Liberty views
 equal the committed ones (``rebuilt``, 3 of 3).
+
+Release 2.0 run on the completed record
+---------------------------------------
+
+The fresh clone was brought to commit 82faa73, which adds the three area figures to
+the record and changes only documents and records besides, and its build (the one
+above, byte-equal) was signed off again with ``signoff run
+signoff/bistort_dqe_2_0.toml --release -j 3``, alone on the machine. It took 96
+minutes, with at most 36 GB in use:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 1 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 71 s
+   PASS  placement    4 of 4 items passed, 110 s
+   PASS  design       14 of 14 items passed, 110 s
+   PASS  frozen       4 of 4 items passed, 192 s
+   PASS  grid         7 of 7 items passed, 427 s
+   PASS  equiv        6 of 6 items passed, 539 s
+   PASS  lvs          7 of 7 items passed, 680 s
+   PASS  coverage     3 of 3 items passed, 1020 s
+   PASS  parasitics   3 of 3 items passed, 1365 s
+   PASS  electrical   13 of 13 items passed, 1366 s
+   PASS  slack        36 of 36 items passed, 1368 s
+   PASS  corners      11 of 11 items passed, 1368 s
+   PASS  crossings    5 of 5 items passed, 2287 s
+   PASS  power        4 of 4 items passed, 2630 s
+   PASS  bench        16 of 16 items passed, 2757 s
+   PASS  rtl          7 of 7 items passed, 2792 s
+   PASS  macros       11 of 11 items passed, 2983 s
+   PASS  ir           2 of 2 items passed, 3045 s
+   PASS  routing      6 of 6 items passed, 4112 s
+   PASS  exceptions   3 of 3 items passed, 4216 s
+   PASS  constrained  19 of 19 items passed, 4217 s
+   PASS  clocks       16 of 16 items passed, 4217 s
+   PASS  sdc          21 of 21 items passed, 4218 s
+   PASS  gatesim      24 of 24 items passed, 4324 s
+   PASS  drc          3 of 3 items passed, 5431 s
+   PASS  mutants      2 of 2 items passed, 5458 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 235 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bistort_dqe_2_0: 32 passed; not applicable: antenna, levels
+
+This is the 2.0 release run: SIGNOFF PASS with nothing pending, the frozen group
+applying and passing, and the record check passing 16 of 16. Release 2.0 is commit
+82faa73. A fresh clone of that commit running all three levels in one ``make
+signoff`` has not been made; the 1.0 and 1.1 release runs above come from the same
+fresh build, one commit earlier (02a47e5), whose changes to 82faa73 are documents
+and records only.

@@ -21,13 +21,13 @@ coloured by unit, and the eight SRAM macros labelled by role. Registers and cloc
 gates take their unit from their names. Unnamed logic cells take the unit of the
 registers that they drive. The routed view is `doc/layout_routed.png`.
 
-**Status: 1.0 (commit edbfed9) and 1.1 (commit bc14487) are signed off and released.
-Release 2.0 is not signed off (section Release 2.0).** A fresh clone of commit 02a47e5
-ran `make signoff SIGNOFF_FLAGS=--release` (`runs/release_2_0.rst`): 1.0 and 1.1
-printed SIGNOFF PASS from builds byte-equal to the released ones, and in the 2.0
-release run every group that judges the layout passed, frozen included, but its
-record check failed on three area figures that the record did not yet hold. They
-have since been recorded, and the 2.0 release run is to be repeated.
+**Status: 1.0 (commit edbfed9), 1.1 (commit bc14487) and 2.0 (commit 82faa73) are
+signed off.** A fresh clone of commit 02a47e5 ran `make signoff SIGNOFF_FLAGS=--release`
+(`runs/release_2_0.rst`): 1.0 and 1.1 printed SIGNOFF PASS from builds byte-equal to
+the released ones, and the 2.0 run failed only its record check, on three area
+figures that the record did not yet hold. With them recorded (commit 82faa73), the
+2.0 release run on the same build printed SIGNOFF PASS bistort_dqe_2_0 (32 passed).
+A single fresh-clone `make signoff` of 82faa73 over all three levels has not been run.
 For 1.0, the third whole sign-off run
 printed SIGNOFF PASS on the layout of commit 6c17b4a and wrote the record
 (`runs/signoff_third_whole.rst`), and a fresh-clone `make signoff` of commit fa18ccb
@@ -237,20 +237,23 @@ the south-east arm and the east side of the elbow, lane 1 over the north-west ar
 the north side of the elbow, the rate tables and shared units in the elbow's
 south-west corner, and each traceback beside its survivor memory.
 
-Release 2.0 is not signed off. The release run in a fresh-clone `make signoff
-SIGNOFF_FLAGS=--release` of commit 02a47e5 (`runs/release_2_0.rst`) printed
+Release 2.0 is signed off at commit 82faa73. A fresh-clone `make signoff
+SIGNOFF_FLAGS=--release` of commit 02a47e5 printed
 
     SIGNOFF PASS bistort_dqe: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS bistort_dqe_1_1: 32 passed; not applicable: antenna, levels
     SIGNOFF FAIL bistort_dqe_2_0 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
 
-Every 2.0 group that judges the layout passed, among them frozen (ports, pins, pin
-order and outline against the 1.1 final DEF, 0 changes each), ir, drc, lvs, clocks,
-sdc, corners, rtl, goals and the four planted faults. The record check failed since
-the recording run had not measured the die, core and cell areas; a `--record` run of
-the placement group wrote them (`runs/signoff.csv`). The 2.0 release run on the
-commit that holds them is still to be made (2 hours 38 minutes on two cores). Power
-at the workload is 77.8 mW (1.1: 70.4 mW at 909 ps).
+The 2.0 failure was the record check alone: the recording run had not measured the
+die, core and cell areas. A `--record` run of the placement group wrote them, and the
+release run of commit 82faa73 on the same build then printed
+
+    SIGNOFF PASS bistort_dqe_2_0: 32 passed; not applicable: antenna, levels
+
+with frozen passing (ports, pins, pin order and outline against the 1.1 final DEF,
+0 changes each) and the record 16 of 16 (`runs/release_2_0.rst`). Open: one fresh-clone
+`make signoff` of 82faa73 printing all three verdicts in one run. Power at the
+workload is 77.8 mW (1.1: 70.4 mW at 909 ps).
 
 | Target (specification) | Release 2.0 at 833 ps | Release 1.1 at 909 ps | Status |
 |---|---|---|---|
