@@ -252,7 +252,7 @@ ci:
 SIGNOFF_FLAGS ?=
 # The 2.0 run holds 133,000 placed cells and ran out of memory on 47 GB three times,
 # with the default parallelism and with four cores (four compilers of the gate-level
-# bench at 8 GB each beside the run's own 20 GB), so it takes three (the release run of 82faa73 peaked at 36 GB on three).
+# bench at 8 GB each beside the run's own 20 GB), so it takes three (the release run of 82faa73 used at most 36 GB in one-minute samples).
 # V2_SIGNOFF_FLAGS adds flags to the 2.0 run alone (--record for its first record).
 V2_SIGNOFF_JOBS ?= 3
 V2_SIGNOFF_FLAGS ?=

@@ -203,7 +203,7 @@ The fresh clone was brought to commit 82faa73, which adds the three area figures
 the record and changes only documents and records besides, and its build (the one
 above, byte-equal) was signed off again with ``signoff run
 signoff/bistort_dqe_2_0.toml --release -j 3``, alone on the machine. It took 96
-minutes, with at most 36 GB in use:
+minutes; one-minute samples of the memory in use never exceeded 36 GB:
 
 .. code-block:: text
 
