@@ -49,3 +49,4 @@ v2_signoff_release_stopped,02a47e5,"signoff run --release -j 2 on the release bu
 release_2_0_fresh_clone,02a47e5,make signoff SIGNOFF_FLAGS=--release from a fresh clone,16.8,,6.2,0,0,108870,19359,"1.0 SIGNOFF PASS (31) and 1.1 SIGNOFF PASS (32), byte-equal builds; 2.0 release run SIGNOFF FAIL on record alone (31 passed, frozen passing): die, core and cell area not yet recorded. IR 2.10%/1.62%, DRC 0, LVS 7 of 7, 4 of 4 planted faults caught. 260 minutes in all (runs/release_2_0.rst)."
 v2_record_area,02a47e5,"sign-off placement group with --record",,,,,,,19359,"Wrote die_area_um2 53804, core_area_um2 52806.7 and cell_area_um2 19358.8 for 2.0 into runs/signoff.csv (31 s)."
 release_2_0,82faa73,"signoff run --release -j 3 on the fresh build",16.8,,6.2,0,0,108870,19359,"SIGNOFF PASS bistort_dqe_2_0: 32 passed, frozen passing, record 16 of 16; 96 minutes, at most 36 GB in use in one-minute samples."
+ci_2_0,19b8a74,.ci/run from a fresh clone with an empty home,10.9,0.0,7.1,0,0,,,"make ci with the 2.0 groups and the 2.0 flow through detailed routing: passed, 20.3 minutes."

@@ -79,10 +79,10 @@ instances and the largest count that one sign-off run fits
 (`runs/synth_four_lanes_first.rst`). The macro count follows as 3 x LANES + 2 = 8.
 
 `.ci/run` (`make ci`), with the 1.1 groups and the ECO stage, passed from a fresh
-clone of commit a7808c3 with a private empty home in 13.2 minutes. Since then `make
-ci` gained the 2.0 lock, design and bench groups and the 2.0 flow through detailed
-routing; that larger CI has not been timed here from a fresh clone, so its time
-under 30 minutes is not shown.
+clone of commit a7808c3 with a private empty home in 13.2 minutes. With the 2.0 lock,
+design and bench groups and the 2.0 flow through detailed routing and its route
+check added, `.ci/run` passed from a fresh clone of commit 19b8a74 with an empty
+home in 20.3 minutes (exit 0).
 
 The sign-off groups that do not apply, with the report's reasons: `antenna` (the
 kit has no antenna rules), `frozen` (the configuration freezes nothing, since no
