@@ -2,8 +2,12 @@ Release 2.0
 ===========
 
 Release 2.0 is the 1.2 GHz speed grade of release 1.1 (``clk`` at 833 ps at SS,
-0.63 V, 100 C). Its release commit is 02a47e5; releases 1.0 (commit edbfed9) and
-1.1 (commit bc14487) stay as released. The release build is a fresh clone of
+0.63 V, 100 C); releases 1.0 (commit edbfed9) and 1.1 (commit bc14487) stay as
+released. This record holds three runs in order: the first fresh-clone release run
+(commit 02a47e5), whose 2.0 run failed its record check alone; the 2.0 release run
+on the completed record (commit 82faa73); and a fresh clone of commit 99d5a8f whose
+one ``make signoff`` printed SIGNOFF PASS for all three levels (the last section).
+The first release build is a fresh clone of
 02a47e5 with an empty ``build/`` folder, on which ``make signoff
 SIGNOFF_FLAGS=--release`` cleaned, rebuilt and signed off 1.0 and then 1.1 as in
 ``runs/release_1_1.rst``, then built the 2.0 copy of the 1.1 source, its synthesis,
@@ -245,7 +249,75 @@ minutes; one-minute samples of the memory in use never exceeded 36 GB:
 
 This is the 2.0 release run: SIGNOFF PASS with nothing pending, the frozen group
 applying and passing, and the record check passing 16 of 16. Release 2.0 is commit
-82faa73. A fresh clone of that commit running all three levels in one ``make
-signoff`` has not been made; the 1.0 and 1.1 release runs above come from the same
-fresh build, one commit earlier (02a47e5), whose changes to 82faa73 are documents
-and records only.
+82faa73. The 1.0 and 1.1 release runs above come from the same fresh build, one
+commit earlier (02a47e5), whose changes to 82faa73 are documents and records only;
+the next section runs all three levels in one ``make signoff``.
+
+Fresh clone of 99d5a8f: all three levels in one make signoff
+-------------------------------------------------------------
+
+A fresh clone of commit 99d5a8f (82faa73 plus documents, the CI record and
+``V2_SIGNOFF_JOBS ?= 3`` in the Makefile) with an empty ``build/`` folder ran
+``make signoff SIGNOFF_FLAGS=--release`` alone on the machine. It started at 22:40
+and ended after 227.8 minutes with make's exit status 0: the 1.0 run ended at 23:40,
+the 1.1 run at 00:31, the 2.0 layout and views were built by 00:34 and the 2.0 run
+(``-j 3``) ended at 02:27. Its verdict lines, in order:
+
+.. code-block:: text
+
+   SIGNOFF PASS bistort_dqe: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS bistort_dqe_1_1: 32 passed; not applicable: antenna, levels
+   SIGNOFF PASS bistort_dqe_2_0: 32 passed; not applicable: antenna, levels
+
+Each run's record check passed 16 of 16 and each faults group passed (1.0 12 of 12,
+1.1 3 of 3, 2.0 4 of 4); the 2.0 frozen group applied and passed (4 of 4, 0 changes
+each). The 2.0 run's groups:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  size         2 of 2 items passed, 41 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 78 s
+   PASS  design       14 of 14 items passed, 129 s
+   PASS  placement    4 of 4 items passed, 200 s
+   PASS  frozen       4 of 4 items passed, 242 s
+   PASS  equiv        6 of 6 items passed, 299 s
+   PASS  grid         7 of 7 items passed, 338 s
+   PASS  lvs          7 of 7 items passed, 464 s
+   PASS  crossings    5 of 5 items passed, 860 s
+   PASS  coverage     3 of 3 items passed, 2006 s
+   PASS  macros       11 of 11 items passed, 2252 s
+   PASS  parasitics   3 of 3 items passed, 2357 s
+   PASS  electrical   13 of 13 items passed, 2358 s
+   PASS  slack        36 of 36 items passed, 2360 s
+   PASS  corners      11 of 11 items passed, 2360 s
+   PASS  bench        16 of 16 items passed, 2940 s
+   PASS  power        4 of 4 items passed, 2974 s
+   PASS  rtl          7 of 7 items passed, 3061 s
+   PASS  ir           2 of 2 items passed, 3486 s
+   PASS  routing      6 of 6 items passed, 4314 s
+   PASS  exceptions   3 of 3 items passed, 4466 s
+   PASS  constrained  19 of 19 items passed, 4467 s
+   PASS  clocks       16 of 16 items passed, 4467 s
+   PASS  sdc          21 of 21 items passed, 4467 s
+   PASS  gatesim      24 of 24 items passed, 4979 s
+   PASS  mutants      2 of 2 items passed, 6219 s
+   PASS  drc          3 of 3 items passed, 6221 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 280 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bistort_dqe_2_0: 32 passed; not applicable: antenna, levels
+
+The figures line of the 2.0 run: setup slack 16.8 ps, hold slack 6.2 ps, power
+77.758 mW, 108,870 synthesized cells, die 53,804 um2, cells 19,359 um2. IR drop
+2.1029% VDD (14.7 mV at lane 0's second coefficient SRAM) and 1.6213% VSS
+(11.3 mV), LVS 7 of 7, coverage 983 of 983 lines and 453 of 453 branches,
+mutants 30 of 30 and 19 of 20 (survivor 94, as before). These equal the earlier
+runs' figures, as the layouts are the same bytes: the 1.0 final DEF and GDS
+(``df36934c...``, ``17c40860...``), the 1.1 ones (``49f4abf5...``,
+``b70e27d1...``) and the 2.0 GDS, DEF, netlist and SPEF (``fc6e1874...``,
+``b26086a6...``, ``afcc1852...``, ``87897524...``) came out with the SHA-256 sums
+given above and in ``runs/release_1_1.rst``.

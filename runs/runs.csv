@@ -50,3 +50,4 @@ release_2_0_fresh_clone,02a47e5,make signoff SIGNOFF_FLAGS=--release from a fres
 v2_record_area,02a47e5,"sign-off placement group with --record",,,,,,,19359,"Wrote die_area_um2 53804, core_area_um2 52806.7 and cell_area_um2 19358.8 for 2.0 into runs/signoff.csv (31 s)."
 release_2_0,82faa73,"signoff run --release -j 3 on the fresh build",16.8,,6.2,0,0,108870,19359,"SIGNOFF PASS bistort_dqe_2_0: 32 passed, frozen passing, record 16 of 16; 96 minutes, at most 36 GB in use in one-minute samples."
 ci_2_0,19b8a74,.ci/run from a fresh clone with an empty home,10.9,0.0,7.1,0,0,,,"make ci with the 2.0 groups and the 2.0 flow through detailed routing: passed, 20.3 minutes."
+release_fresh_clone_all_levels,99d5a8f,make signoff SIGNOFF_FLAGS=--release from a fresh clone,16.8,,6.2,0,0,108870,19359,"SIGNOFF PASS bistort_dqe (31), bistort_dqe_1_1 (32) and bistort_dqe_2_0 (32) in one make run of 227.8 minutes, make exit 0; record 16 of 16 each; 2.0 frozen passing; all final DEFs and GDS byte-equal to the released ones (runs/release_2_0.rst)."

@@ -22,12 +22,20 @@ gates take their unit from their names. Unnamed logic cells take the unit of the
 registers that they drive. The routed view is `doc/layout_routed.png`.
 
 **Status: 1.0 (commit edbfed9), 1.1 (commit bc14487) and 2.0 (commit 82faa73) are
-signed off.** A fresh clone of commit 02a47e5 ran `make signoff SIGNOFF_FLAGS=--release`
-(`runs/release_2_0.rst`): 1.0 and 1.1 printed SIGNOFF PASS from builds byte-equal to
-the released ones, and the 2.0 run failed only its record check, on three area
-figures that the record did not yet hold. With them recorded (commit 82faa73), the
-2.0 release run on the same build printed SIGNOFF PASS bistort_dqe_2_0 (32 passed).
-A single fresh-clone `make signoff` of 82faa73 over all three levels has not been run.
+signed off, and a fresh clone of commit 99d5a8f rebuilt and signed off all three in
+one `make signoff SIGNOFF_FLAGS=--release`** (227.8 minutes, make exit 0,
+`runs/release_2_0.rst`):
+
+    SIGNOFF PASS bistort_dqe: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bistort_dqe_1_1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bistort_dqe_2_0: 32 passed; not applicable: antenna, levels
+
+Its final DEFs and GDS of all three levels are byte-equal to the released ones.
+Commit 99d5a8f differs from 82faa73 in documents, records and the Makefile's
+`V2_SIGNOFF_JOBS ?= 3` only. The figures of the 2.0 rows below come from that run and
+the runs they name. Nothing of the three releases is pending; what stays open is
+listed under Known limits.
+
 For 1.0, the third whole sign-off run
 printed SIGNOFF PASS on the layout of commit 6c17b4a and wrote the record
 (`runs/signoff_third_whole.rst`), and a fresh-clone `make signoff` of commit fa18ccb
@@ -237,23 +245,22 @@ the south-east arm and the east side of the elbow, lane 1 over the north-west ar
 the north side of the elbow, the rate tables and shared units in the elbow's
 south-west corner, and each traceback beside its survivor memory.
 
-Release 2.0 is signed off at commit 82faa73. A fresh-clone `make signoff
-SIGNOFF_FLAGS=--release` of commit 02a47e5 printed
+Release 2.0 is signed off at commit 82faa73, and a fresh clone of commit 99d5a8f
+with an empty `build/` ran `make signoff SIGNOFF_FLAGS=--release`, which rebuilt and
+signed off all three levels in one run (227.8 minutes, make exit 0):
 
     SIGNOFF PASS bistort_dqe: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS bistort_dqe_1_1: 32 passed; not applicable: antenna, levels
-    SIGNOFF FAIL bistort_dqe_2_0 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
-
-The 2.0 failure was the record check alone: the recording run had not measured the
-die, core and cell areas. A `--record` run of the placement group wrote them, and the
-release run of commit 82faa73 on the same build then printed
-
     SIGNOFF PASS bistort_dqe_2_0: 32 passed; not applicable: antenna, levels
 
-with frozen passing (ports, pins, pin order and outline against the 1.1 final DEF,
-0 changes each) and the record 16 of 16 (`runs/release_2_0.rst`). Open: one fresh-clone
-`make signoff` of 82faa73 printing all three verdicts in one run. Power at the
-workload is 77.8 mW (1.1: 70.4 mW at 909 ps).
+In the 2.0 run frozen applied and passed (ports, pins, pin order and outline against
+the 1.1 final DEF, 0 changes each), the record passed 16 of 16 and the faults group
+4 of 4. The first fresh-clone run, of commit 02a47e5, had passed 1.0 and 1.1 but
+failed 2.0's record check alone, on three area figures that the record did not yet
+hold; a `--record` run of the placement group wrote them (commit 82faa73), and the
+2.0 release run of 82faa73 on that build printed SIGNOFF PASS (`runs/release_2_0.rst`
+has all three runs). Power at the workload is 77.8 mW (1.1: 70.4 mW at 909 ps).
+What stays open in 2.0 is listed under Known limits.
 
 | Target (specification) | Release 2.0 at 833 ps | Release 1.1 at 909 ps | Status |
 |---|---|---|---|
@@ -279,8 +286,9 @@ workload is 77.8 mW (1.1: 70.4 mW at 909 ps).
 
 Timing rows come from the slack and electrical groups on the layout of commit
 479e543 (`runs/v2_closure.rst`), which the release build repeats byte for byte, and
-the 2.0 release run of commit 02a47e5 gave the same setup and hold figures. The IR,
-DRC, LVS, coverage, mutant and fault rows come from that release run, and the clock,
+the fresh-clone `make signoff` of commit 99d5a8f gave the same setup and hold
+figures. The IR, DRC, LVS, coverage, mutant and fault rows come from that run (the
+same figures as the release runs of 02a47e5 and 82faa73), and the clock,
 loop and scan rows from `make v2_checks` on that layout.
 
 ## Building and testing
@@ -368,3 +376,11 @@ and KLayout are used as installed. `build/` can be a link to a folder elsewhere.
   SRAM write data, scan links).
 - The 1.1 flops stitched into chains 13 to 15 sit 146 to 185 um from them, since
   only those chains were short, so those scan links are long and buffered.
+- In 2.0 the loops' worst launch and capture pairs lose 14 to 16 ps at SS after
+  common-path pessimism removal (`make v2_clock_tree`), most of it the 5% derate on
+  the two tree levels below the trellis clock gate that a pair does not share. It is
+  reported beside the 10 ps spread budget and not judged; the loops keep +85.9 ps
+  (ACS) and +45.4 ps (template-to-rate) with it.
+- In 2.0 mutant 94 survives as in 1.1 (19 of 20 caught), and sign-off's `rtl`
+  comparison rests 5,739 of 64,637 compare points on 20,000 random cycles;
+  `make v2_equivalence` proves the final netlist equal to the RTL.
