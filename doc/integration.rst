@@ -382,7 +382,8 @@ What changes for the chip:
   833 ps and 3.39 uJ.
 * Static IR drop with the same bump points as 1.1 (section Power): 2.10% on
   ``VDD`` (14.7 mV) and 1.62% on ``VSS`` (11.3 mV) in the 2.0 release run of commit
-  02a47e5 (``runs/release_2_0.rst``), against 1.80% each in 1.1 and the limit of 3%.
+  02a47e5 and again in the fresh-clone ``make signoff`` of commit 99d5a8f
+  (``runs/release_2_0.rst``), against 1.80% each in 1.1 and the limit of 3%.
 * The layout inside the outline. Each lane sits beside its own memories (the
   Bistort-DQE block plan, section Release 2.0), so the abstract's obstructions and
   the GDS differ from 1.1's.
