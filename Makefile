@@ -246,16 +246,22 @@ ci:
 	signoff run $(V2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_2_0
 	$(MAKE) v2_route
 	$(V2_ROUTE_CHECK) $(V2_ROUTE_DIR)/detail
+	$(MAKE) v2_1_source
+	signoff run $(V21_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_2_1
+	$(MAKE) v2_1_eco
+	$(V21_ROUTE_CHECK) $(V21_ROUTE_DIR)/detail
 
-# Everything from a clean checkout, then the whole sign-off of 1.0, 1.1 and 2.0
+# Everything from a clean checkout, then the whole sign-off of 1.0, 1.1, 2.0 and 2.1
 # SIGNOFF_FLAGS can add --release or --record to every run.
 SIGNOFF_FLAGS ?=
 # The 2.0 run holds 133,000 placed cells and ran out of memory on 47 GB three times,
 # with the default parallelism and with four cores (four compilers of the gate-level
 # bench at 8 GB each beside the run's own 20 GB), so it takes three (the release run of 82faa73 used at most 36 GB in one-minute samples).
-# V2_SIGNOFF_FLAGS adds flags to the 2.0 run alone (--record for its first record).
+# V2_SIGNOFF_FLAGS adds flags to the 2.0 run alone (--record for its first record),
+# V21_SIGNOFF_FLAGS to the 2.1 run, which takes as many jobs as 2.0's.
 V2_SIGNOFF_JOBS ?= 3
 V2_SIGNOFF_FLAGS ?=
+V21_SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) clean
@@ -270,10 +276,13 @@ signoff:
 	$(MAKE) v2_finish v2_views
 	$(MAKE) v2_checks
 	signoff run $(V2_CONFIG) $(SIGNOFF_FLAGS) $(V2_SIGNOFF_FLAGS) -j $(V2_SIGNOFF_JOBS) --out $(BUILD)/signoff_2_0
+	$(MAKE) v2_1_finish v2_1_views
+	$(MAKE) v2_1_checks
+	signoff run $(V21_CONFIG) $(SIGNOFF_FLAGS) $(V21_SIGNOFF_FLAGS) -j $(V2_SIGNOFF_JOBS) --out $(BUILD)/signoff_2_1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(SCAN_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) \
-	  $(BUILD)/check_floorplan $(BUILD)/eco $(BUILD)/v2_0
+	  $(BUILD)/check_floorplan $(BUILD)/eco $(BUILD)/v2_0 $(BUILD)/v2_1
 
 # Project checks on the final netlist
 .PHONY: own_checks check_vt_mix vt_mix_report clock_gating_report
@@ -419,6 +428,7 @@ eco_scan_shift:
 
 # Release 2.0
 include v2_0/v2_0.mk
+include v2_1/v2_1.mk
 
 # Kept last, so that the build's default goal stays first
 include tools/checks.mk
