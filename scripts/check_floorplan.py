@@ -391,7 +391,20 @@ def main():
                         help="require the pins of this DEF, pin for pin")
     parser.add_argument("--spares", action="store_true",
                         help="require tied spare cell clusters in every region")
+    parser.add_argument("--spares-used", type=pathlib.Path, metavar="TABLE",
+                        help="an ECO's spare table: exactly its cells leave their tie")
     args = parser.parse_args()
+    used_spares = {}
+    if args.spares_used:
+        if not args.spares:
+            parser.error("--spares-used needs --spares")
+        for line in args.spares_used.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                fields = line.split("\t")
+                if len(fields) != 5:
+                    sys.exit(f"floorplan check: {args.spares_used} has a row with {len(fields)} fields")
+                used_spares[fields[0]] = fields[1]
+        print(f"reading {args.spares_used}: {len(used_spares)} spares in use")
 
     print(f"reading {args.settings}", flush=True)
     settings = Settings(args.settings)
@@ -446,7 +459,8 @@ def main():
     core = (die_x0 + margin, die_y0 + margin, die_x1 - margin, die_y1 - margin)
     core_notch = (notch[0] - margin, notch[1] - margin, core[2], core[3])
     core_area = area(core) - area(core_notch)
-    used = sum(area(box) for _, box in boxes)
+    # Fill cells of a finished layout take no part in it.
+    used = sum(area(box) for component, box in boxes if not component["master"].startswith("FILLER"))
     macro_area = sum(area(box) for component, box in boxes if component["master"] in settings["macro_masters"])
     utilization = 100.0 * used / core_area
     target = settings.number("utilization_target")
@@ -688,7 +702,10 @@ def main():
                      f"regions without one {empty}, clusters outside the region of their name {astray[:5]}")
 
         # Inputs tied low by the cluster's own tie cell
-        tied = loose = 0
+        # An ECO's spares leave the tie on every input, the others keep it.
+        tied = loose = taken = 0
+        taken_cells = set()
+        still_tied = []
         off_tie = []
         driven_ties = []
         sequential = []
@@ -717,12 +734,23 @@ def main():
                 for pin in inputs:
                     if tie_net is not None and net_of.get((name, pin)) == tie_net:
                         tied += 1
+                        if name in used_spares:
+                            still_tied.append(f"{name}/{pin}")
+                    elif name in used_spares and net_of.get((name, pin)):
+                        taken += 1
+                        taken_cells.add(name)
                     else:
                         loose += 1
                         off_tie.append(f"{name}/{pin} on {net_of.get((name, pin)) or 'no net'}")
         report.check("spare ties", tied > 0 and not loose and not driven_ties,
-                     f"{tied} of {tied + loose} combinational inputs and flop D pins on their cluster's tie net; "
+                     f"{tied} of {tied + loose + taken} combinational inputs and flop D pins on their cluster's tie net"
+                     f"{f', {taken} of used spares taken off it' if used_spares else ''}; "
                      f"off it {off_tie[:5]}, tie nets with another driver {driven_ties[:5]}")
+        if args.spares_used:
+            unknown = sorted(set(used_spares) - taken_cells - {pin.split('/')[0] for pin in still_tied})
+            report.check("spares used", not still_tied and taken_cells == set(used_spares) and not unknown,
+                         f"{len(taken_cells)} of {len(used_spares)} spares of {args.spares_used} in use; "
+                         f"inputs still tied {still_tied[:5]}, not spare cells of the layout {unknown[:5]}")
 
         # Spare flops on the clock, scan enable and chains
         clock_tree = port_tree(settings["spare_clock"], nets, net_of, masters)

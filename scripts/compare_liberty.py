@@ -33,7 +33,9 @@ def read_pins(path):
             continue
         values = re.match(r"(values|rise_capacitance|fall_capacitance|capacitance)\s*[(:]\s*(.*?)\)?\s*;?\s*\\?$", text)
         if values:
-            place = "/".join(f"{kind}({name})" for kind, name, _ in stack[1:]) + "/" + values.group(1)
+            # Templates are numbered per view, and a rebuilt view may number them otherwise.
+            place = "/".join(f"{kind}({re.sub(r'^template_[0-9]+$', 'template', name)})"
+                             for kind, name, _ in stack[1:]) + "/" + values.group(1)
             count = counter.get(place, 0)
             counter[place] = count + 1
             numbers = [float(number) for number in re.findall(r"-?\d+(?:\.\d+)?(?:[eE]-?\d+)?", values.group(2))]
@@ -64,17 +66,18 @@ def main():
 
     # Largest change of any table entry of each pin
     changes = []
+    reshaped = []
     for pin in sorted(before):
         if sorted(before[pin]) != sorted(after[pin]):
             print(f"pin {pin}: the timing groups differ")
             return 1
+        # A table on other axes holds other points, so its pin is listed apart.
+        if any(len(old) != len(after[pin][place]) for place, old in before[pin].items()):
+            reshaped.append(pin)
+            continue
         largest = 0.0
         for place, old in before[pin].items():
-            new = after[pin][place]
-            if len(old) != len(new):
-                print(f"pin {pin}: {place} has {len(old)} values before and {len(new)} after")
-                return 1
-            for a, b in zip(old, new):
+            for a, b in zip(old, after[pin][place]):
                 largest = max(largest, abs(a - b))
         changes.append((largest, pin))
     changes.sort(reverse=True)
@@ -83,6 +86,9 @@ def main():
         print(f"{pin:<20} {largest:.3f}")
     unchanged = sum(1 for largest, _ in changes if largest == 0.0)
     print(f"{unchanged} of {len(changes)} pins unchanged")
+    if reshaped:
+        print(f"{len(reshaped)} pins with tables on other axes, not compared: {', '.join(reshaped[:8])}"
+              f"{' and more' if len(reshaped) > 8 else ''}")
     return 0
 
 

@@ -120,10 +120,11 @@ class Design:
         self.components = []
         self.pins = []
         self.nets = []
+        self.wires = {}
         self.declared = {}
 
 
-def read_def(path):
+def read_def(path, wired=()):
     if not path.is_file():
         fail(f"{path} does not exist")
     design = Design()
@@ -152,6 +153,8 @@ def read_def(path):
                 design.pins.append(pin_of(words))
             elif section == "NETS":
                 design.nets.append(net_of(words))
+                if words[1].replace("\\", "") in wired:
+                    design.wires[words[1].replace("\\", "")] = segments_of(words)
             # SPECIALNETS and the rest stay unread, so the power grid and wires are left out
     if design.units_per_micron is None or len(design.die) < 2:
         fail(f"{path} has no UNITS or DIEAREA")
@@ -195,6 +198,43 @@ def net_of(words):
         connections.append((words[index + 1].replace("\\", ""), words[index + 2]))
         index += 4
     return words[1], connections
+
+
+def segments_of(words):
+    """Straight wire segments of a net's routing, as (x0, y0, x1, y1), vias and patches left out."""
+    segments = []
+    routing = False
+    last = None
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == "+":
+            routing = index + 1 < len(words) and words[index + 1] in ("ROUTED", "FIXED", "COVER")
+            last = None
+            index += 2 if routing else 1
+            if routing:
+                index += 1
+            continue
+        if word == "NEW":
+            last = None
+            index += 2
+            continue
+        if word == "RECT" and index + 1 < len(words) and words[index + 1] == "(":
+            index = words.index(")", index) + 1
+            continue
+        if routing and word == "(":
+            close = words.index(")", index)
+            values = words[index + 1:close]
+            if len(values) >= 2:
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                if last is not None and (x, y) != last:
+                    segments.append((last[0], last[1], x, y))
+                last = (x, y)
+            index = close + 1
+            continue
+        index += 1
+    return segments
 
 
 def rtl_instances(rtl_dir):
@@ -588,13 +628,21 @@ def draw_routed(arguments):
 def draw_eco(arguments):
     lefs = kit_lefs(False)
     sizes, _ = read_lefs(lefs)
-    design = read_def(arguments.def_file)
-    print(f"read {arguments.def_file}: {len(design.components)} components", flush=True)
     if not arguments.cells.is_file():
         fail(f"{arguments.cells} does not exist")
     eco_names = {line.split()[0] for line in arguments.cells.read_text().splitlines() if line.strip()}
     if not eco_names:
         fail(f"{arguments.cells} lists no cell")
+    net_names = set()
+    if arguments.nets:
+        if not arguments.nets.is_file():
+            fail(f"{arguments.nets} does not exist")
+        net_names = {line.strip() for line in arguments.nets.read_text().splitlines() if line.strip()}
+    design = read_def(arguments.def_file, net_names)
+    print(f"read {arguments.def_file}: {len(design.components)} components", flush=True)
+    missing_nets = sorted(net_names - set(design.wires))
+    if missing_nets:
+        fail(f"{len(missing_nets)} nets are not in {arguments.def_file}, first {missing_nets[0]}")
 
     layout = db.Layout()
     layout.dbu = 1.0 / design.units_per_micron
@@ -622,6 +670,17 @@ def draw_eco(arguments):
         fail(f"{len(missing)} ECO cells are not in {arguments.def_file}, first {missing[0]}")
     print(f"marked {len(found)} ECO cells", flush=True)
 
+    # Wires of the rerouted nets
+    wire_layer = layout.layer(4, 0)
+    wire_width = int(round(0.5 / layout.dbu))
+    drawn = 0
+    for name, segments in sorted(design.wires.items()):
+        for x0, y0, x1, y1 in segments:
+            top.shapes(wire_layer).insert(db.Path([db.Point(x0, y0), db.Point(x1, y1)], wire_width))
+        drawn += 1 if segments else 0
+    if net_names:
+        print(f"drew the wires of {drawn} of {len(net_names)} rerouted nets", flush=True)
+
     # Die outline and legend
     outline_layer = layout.layer(33, 0)
     if len(design.die) == 2:
@@ -630,15 +689,18 @@ def draw_eco(arguments):
         die = db.Polygon([db.Point(x, y) for x, y in design.die])
     top.shapes(outline_layer).insert(die)
     legend_layer = layout.layer(34, 0)
-    entries = [(f"ECO cell ({len(found)})", marker_layer, False), ("1.0 logic cell", cell_layer, False),
-               ("SRAM macro", macro_layer, False)]
+    entries = [(f"{arguments.cell_label} ({len(found)})", marker_layer, False)]
+    if net_names:
+        entries.append((f"rerouted net ({drawn})", wire_layer, False))
+    entries += [(f"{arguments.base} logic cell", cell_layer, False), ("SRAM macro", macro_layer, False)]
     notes = ["ECO cells are drawn as 2.4 um", "squares, so that they show.", "Fill and tap cells are not drawn.",
              f"Drawn from {arguments.def_file.name}"]
-    add_legend(layout, top, notch(layout, die), legend_layer, 3.4, "Release 1.1 ECO", entries, notes)
+    add_legend(layout, top, notch(layout, die), legend_layer, 3.4, arguments.title, entries, notes)
 
     view = new_view(layout, "#ffffff")
     style(view, cell_layer, "#d9d9d9")
     style(view, macro_layer, "#eeeeee", frame="#000000", width=2)
+    style(view, wire_layer, "#1f77b4")
     style(view, marker_layer, "#d62728", frame="#7f0000")
     style(view, outline_layer, "#ffffff", frame="#000000", pattern=1)
     style(view, legend_layer, "#000000")
@@ -663,6 +725,10 @@ def main():
     eco.add_argument("png", type=pathlib.Path)
     eco.add_argument("--cells", type=pathlib.Path, required=True, help="the ECO's cell listing")
     eco.add_argument("--width", type=int, default=700)
+    eco.add_argument("--nets", type=pathlib.Path, help="nets whose wires are drawn")
+    eco.add_argument("--title", default="Release 1.1 ECO")
+    eco.add_argument("--base", default="1.0", help="release of the layout's other cells")
+    eco.add_argument("--cell-label", default="ECO cell")
     arguments = parser.parse_args()
     if "FLOW_HOME" not in os.environ:
         fail("FLOW_HOME is not set")
