@@ -30,13 +30,15 @@ v2_1_finish: $(V21_FINAL_GDS)
 
 # 1.1 copy with the 2.1 patches
 $(V21_DIR)/source.stamp: $(ECO_RTL_LIST) FORCE
-	@$(STAMP) $@ --list $(ECO_RTL_LIST) $(ECO_SRC)/tests/tb/bistort_dqe_tb.sv v2_1/rtl.patch $(wildcard v2_1/tb.patch)
+	@$(STAMP) $@ --list $(ECO_RTL_LIST) $(ECO_SRC)/tests/tb/bistort_dqe_tb.sv $(ECO_SRC)/tests/xprop/xprop_tb.sv \
+	  v2_1/rtl.patch v2_1/xprop.patch $(wildcard v2_1/tb.patch)
 
 $(V21_RTL_LIST): $(V21_DIR)/source.stamp
 	rm -rf $(V21_SRC)
 	mkdir -p $(V21_SRC)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tests $(V21_SRC)/
 	patch -d $(V21_SRC) -p1 --quiet --no-backup-if-mismatch < v2_1/rtl.patch
+	patch -d $(V21_SRC) -p1 --quiet --no-backup-if-mismatch < v2_1/xprop.patch
 	$(if $(wildcard v2_1/tb.patch),patch -d $(V21_SRC) -p1 --quiet --no-backup-if-mismatch < v2_1/tb.patch)
 	sed -e 's|^$(ECO_SRC)/rtl/|$(V21_SRC)/rtl/|' $(ECO_RTL_LIST) > $@
 
