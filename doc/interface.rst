@@ -2,14 +2,16 @@ Bistort-DQE interface
 =====================
 
 This document specifies what is seen at the ports and registers of ``bistort_dqe``
-in releases 1.0 and 1.1. It is complete enough to verify the block from. The
-function that turns coefficients into levels is defined in the Bistort-DQE block
+in releases 1.0, 1.1, 2.0 and 2.1. It is complete enough to verify the block from.
+The function that turns coefficients into levels is defined in the Bistort-DQE block
 plan.
 
 Release 1.1 lets you turn individual lanes off for dispatch and shows which lanes still
-hold blocks. Ports, clocks and timing are the same in both releases, and the
-registers differ only as listed in Register port. Text that names no release
-applies to both.
+hold blocks. Release 2.0 is the 1.1 function at 1.2 GHz. Release 2.1 adds a flag for
+dropped stray beats and reports in each summary the lane that coded the block. Ports
+are the same in every release, and the registers and the summary differ only as
+listed in Register port. Text that names no release applies to all of them, and text
+that names 1.1 applies to 2.0 and 2.1 too.
 
 Ports
 -----
@@ -156,7 +158,8 @@ A block is one header beat (``coef_head`` = 1) followed by N/8 coefficient beats
 Coefficient beat ``j`` carries the coefficients of raster indices ``8j`` to ``8j+7``,
 coefficient ``8j+i`` in bits ``16i+15:16i`` as a signed 16-bit value. The value of
 ``coef_head`` on a coefficient beat is ignored. A beat with ``coef_head`` = 0 where a
-header is expected is accepted and dropped.
+header is expected is accepted and dropped. In release 2.1 such a drop sets
+``stray`` (STATUS[2]) in the cycle after the transfer.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -225,7 +228,10 @@ transferred.
    * - 57:34
      - ``cost``
      - Cost of the chosen levels modulo 2^24
-   * - 63:58
+   * - 60:58
+     - ``lane`` (2.1)
+     - Lane that coded the block, in the low clog2(LANES) bits, the bits above zero. Zero before 2.1
+   * - 63:61
      -
      - Zero
 
@@ -255,7 +261,7 @@ is valid while ``reg_ack`` is high after a read. An access takes about four
    * - 0x000
      - ID
      - RO
-     - 0xD9E0_0n01 (1.0), 0xD9E0_0n02 (1.1)
+     - 0xD9E0_0n01 (1.0), 0xD9E0_0n02 (1.1, 2.0), 0xD9E0_0n03 (2.1)
      - [31:16] 0xD9E0, [11:8] LANES (n), [7:0] version
    * - 0x001
      - CONTROL
@@ -264,9 +270,9 @@ is valid while ``reg_ack`` is high after a read. An access takes about four
      - [0] ``hold``, [8+l] ``lane_off[l]`` (1.1). Other bits read 0
    * - 0x002
      - STATUS
-     - RO
+     - RO, [2] RW1C (2.1)
      - 0x0000_0001
-     - [0] ``idle``, [1] ``rate_busy``, [15:8] blocks in flight, [16+l] ``lane_busy[l]`` (1.1). Other bits read 0
+     - [0] ``idle``, [1] ``rate_busy``, [2] ``stray`` (2.1), [15:8] blocks in flight, [16+l] ``lane_busy[l]`` (1.1). Other bits read 0
    * - 0x003
      - BLOCKS_IN
      - RO
@@ -325,6 +331,12 @@ defined in the plan (Rates).
      - 0
      - An accepted block awaits or undergoes its rate load, so a rate-table access would wait
    * - STATUS
+     - 2
+     - ``stray`` (2.1)
+     - RW1C
+     - 0
+     - A beat with ``coef_head`` = 0 was dropped where a header was expected. Writing STATUS with bit 2 set clears it. A drop in the cycle of a clearing write leaves it set. A core reset clears it, a register-port reset alone leaves it
+   * - STATUS
      - 15:8
      - in flight
      - RO
@@ -337,29 +349,45 @@ defined in the plan (Rates).
      - 0
      - Lane l holds a block that was accepted and whose summary has not been transferred
 
-.. list-table:: Register bits that differ between releases
+.. list-table:: Register and summary bits that differ between releases
    :header-rows: 1
 
    * - Register
      - Bits
      - Release 1.0
-     - Release 1.1
+     - Release 1.1 and 2.0
+     - Release 2.1
    * - ID
      - 7:0
      - Version 0x01
      - Version 0x02
+     - Version 0x03
    * - CONTROL
      - 8+l, l < LANES
      - Read 0, writes ignored
      - ``lane_off[l]``
+     - ``lane_off[l]``
+   * - STATUS
+     - 2
+     - Read 0, writes ignored
+     - Read 0, writes ignored
+     - ``stray``, write 1 to clear
    * - STATUS
      - 16+l, l < LANES
      - Read 0
      - ``lane_busy[l]``
+     - ``lane_busy[l]``
+   * - Summary
+     - 60:58
+     - Zero
+     - Zero
+     - ``lane``
 
-At LANES = 2, ID reads 0xD9E0_0201 in 1.0 and 0xD9E0_0202 in 1.1, ``lane_off`` is
-CONTROL[9:8] and ``lane_busy`` is STATUS[17:16]. Software written for 1.0 that sets
-CONTROL bits other than ``hold`` turns lanes off in 1.1.
+At LANES = 2, ID reads 0xD9E0_0201 in 1.0, 0xD9E0_0202 in 1.1 and 2.0 and
+0xD9E0_0203 in 2.1, ``lane_off`` is CONTROL[9:8], ``lane_busy`` is STATUS[17:16] and
+``lane`` is summary bit 58, with bits 60:59 zero. Software written for 1.0 that sets
+CONTROL bits other than ``hold`` turns lanes off in 1.1. Software that writes STATUS
+with bit 2 set clears ``stray`` in 2.1.
 
 Lane control
 ------------
@@ -372,8 +400,10 @@ accepted. ``hold`` and ``lane_off`` act independently. One CONTROL write sets bo
 so write the ``hold`` value you want together with the lane bits.
 
 No header accepted after ``reg_ack`` of a CONTROL write has risen, and before the
-next core reset, goes to a lane that the write turned off. A lane that is turned
-on again takes blocks from the next choice of dispatch on. To empty a lane, set its
+next core reset or a later CONTROL write that turns the lane on again, goes to a
+lane that the write turned off. In release 2.1 the summary's ``lane`` field shows
+this at the ports. A lane that is turned on again takes blocks from the next choice
+of dispatch on. To empty a lane, set its
 ``lane_off`` bit, wait for ``reg_ack`` and read STATUS until ``lane_busy[l]`` is 0.
 The lane then stays empty until it is turned on again.
 
@@ -424,6 +454,10 @@ Requests that meet
      - An off lane is passed over like a full one. A full lane that is turned off keeps its blocks and finishes them
    * - A CONTROL write and a core reset (1.1)
      - The write may be lost. After the reset CONTROL reads 0, every lane is on and ``lane_busy`` reads 0
+   * - A drop of a stray beat and a STATUS write with bit 2 set in the same cycle (2.1)
+     - ``stray`` stays set, so no drop is lost
+   * - A STATUS write with bit 2 set cut off by a register-port reset (2.1)
+     - The write is performed again after the reset, as every access is, and the second clear also clears ``stray`` if a drop set it in between. This is the one access that is not safe to repeat. To see every drop, read STATUS again after a register-port reset that may have cut off a clear
    * - Every lane off with blocks in flight (1.1)
      - The blocks in flight finish and their summaries leave in order. No header is accepted. Each ``lane_busy`` bit falls as its lane drains, and ``idle`` rises after the last summary has been transferred
 
@@ -448,7 +482,7 @@ during a reset.
      - ``coef_ready``, ``lvl_valid`` and ``sum_valid`` are low from the second ``clk`` edge after ``rst_n`` falls until the second edge after it rises. Every block in flight is lost: nothing more of it is sent, and a block whose header or coefficients were being sent must be sent again whole, header first. Registers and counters return to their reset values. Rate tables keep their contents. A register access not yet acknowledged gets ``reg_ack`` only after the reset, and is performed then (a second time if the reset cut it off after it was performed). An acknowledged access is unaffected
    * - ``reg_rst_n`` alone
      - 4 ``reg_clk`` cycles
-     - ``reg_ack`` is low from the second ``reg_clk`` edge after ``reg_rst_n`` falls, and ``reg_req`` is ignored until the second edge after it rises. An access cut off by the reset is performed after it if ``reg_req`` is still high, so it can be performed twice (a write leaves the same result). A requester that lowered ``reg_req`` during the reset must repeat an access whose ``reg_ack`` it did not see. The core keeps running
+     - ``reg_ack`` is low from the second ``reg_clk`` edge after ``reg_rst_n`` falls, and ``reg_req`` is ignored until the second edge after it rises. An access cut off by the reset is performed after it if ``reg_req`` is still high, so it can be performed twice (a write leaves the same result, except that a second STATUS clear in 2.1 also clears a drop that came in between). A requester that lowered ``reg_req`` during the reset must repeat an access whose ``reg_ack`` it did not see. The core keeps running
    * - Both
      - Both lengths
      - Each as above. An access is never acknowledged until both resets have ended

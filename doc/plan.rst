@@ -843,3 +843,87 @@ nearest leaf buffer, kept from resizing. After each hold repair, every load of a
 hold chain at a loop register that is no register pin goes back onto the register's
 own net, so that the buffers stay on the branch that needs them, and hold is
 repaired again. Hold is repaired to 8 ps. ``runs/v2_closure.rst`` records each step.
+
+Change 2.1
+----------
+
+Release 2.1 is a metal-only ECO on the 2.0 layout at 833 ps. It adds the ``stray``
+flag (STATUS[2], write one to clear), which records a beat with ``coef_head`` = 0
+dropped where a header was expected, and the ``lane`` field of the summary
+(bits 60:58), which reports the lane that coded the block. ID reads version 0x03.
+The fields and their behaviour at the ports are in the interface document
+(Bistort-DQE interface, sections Coefficient input, Level and summary output,
+Register port, Lane control and Requests that meet). Every other bit of every
+register and beat is as in 2.0.
+
+Function
+~~~~~~~~
+
+Dispatch drops a stray beat when it is accepted (``coef_valid``, ``ready`` and no
+forced gate) with no block open and ``coef_head`` = 0. The register bank holds
+``stray`` in one flop on the core reset. A drop sets it, a STATUS write with bit 2
+set clears it when the access is performed, and a drop wins over a clear in the same
+cycle. The read of STATUS returns ``stray`` at bit 2, and the read of ID returns
+version 0x03.
+
+The output merge already holds the lane of the block at the head of its order
+queue (``head``). The summary register takes ``head[0]`` into bit 58 under the
+summary gate's own enable (``sum_take``, or the forced gate of a core reset), and
+bits 60:59 are literal zeros at LANES = 2. In general the low clog2(LANES) bits of
+``head`` go to bits 58 and up, and the bits above are zero.
+
+The RTL change is a patch (``v2_1/rtl.patch``) applied after the 1.1 patch to a copy
+in the build folder, and the patched copy is synthesized only as the reference for
+equivalence. It mirrors the ECO register for register: one new flop (``stray``), and
+the summary flops of bits 58 to 60, which the 2.0 netlist keeps because synthesis
+keeps every register of the source.
+
+ECO
+~~~
+
+The ECO stage (``v2_1/flow/eco.tcl``, ``make v2_1_eco``) reads the 2.0 final
+database, fill included, and connects spare cells of the 2.0 clusters by query. It
+adds, removes, moves and resizes no cell and runs no repair. The nets whose pins
+change lose their wires and are routed again by the incremental global route and
+the detailed router. The spares and the reason for each are in the spare table
+(``v2_1/spares.tsv``), which the stage reads.
+
+.. list-table:: Logic of the change at LANES = 2
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Where
+   * - Accepted beat with no block open, ``coef_head`` low
+     - 2 NAND2, 1 AO22 as an OR2, 1 NOR2
+     - Dispatch clusters ``lane0_55`` and ``lane1_54``
+   * - Next state of ``stray``: ``~reset & (drop | stray & ~clear)``
+     - 1 NOR2, 1 AO22
+     - Cluster ``lane1_54``
+   * - ``stray`` flop and its true output
+     - The cluster's SDFHx1, 1 INV
+     - Cluster ``lane0_55``
+   * - Clear: STATUS decode, read-data load, ``access_write``, ``access_wdata[2]``
+     - 2 NAND2, 1 NOR2, 1 BUF
+     - Register bank clusters ``shared_1`` and ``lane0_2``
+   * - Read data bit 2 at STATUS, bit 0 at ID
+     - 2 AO22, each in front of the read-data flop's load mux
+     - Clusters ``shared_1`` and ``shared_10``
+   * - Summary bit 58
+     - 1 BUF from ``head[0]`` to the D pin of the existing summary flop, in place of its tie
+     - Cluster ``lane1_43``
+
+That is 15 spare cells: one flop and 14 gates. The flag's flop stands beside
+dispatch, so the path from ``coef_valid``, which arrives 360 ps into the cycle, stays
+short, and the clear and the flag cross the 100 um to the register bank as
+flop-to-flop paths. The address decodes of STATUS and ID, the read-data load enable
+and the true outputs of ``ready``, ``access_write`` and ``access_wdata[2]`` are nets of
+the 2.0 netlist, found in it by the function they compute and taken at their drivers
+by name.
+
+The summary flop of bit 58 is the 2.0 port register of that bit, on the summary
+gate's clock. It keeps its clock arrival among the port registers, and it needs no
+hold term, because its clock gate already has the enable that the field must load
+under, the forced gate included. The spare flop used for ``stray`` stays on its scan
+chain, so the chains keep 1,332 flops each, and its clock and scan enable are those
+that 2.0 gave it.
