@@ -146,7 +146,7 @@ def main():
     header = ["Name", "Cell", "x (um)", "y (um)", "Region"]
     if used is not None:
         lines[-1:-1] = [f"{len(used)} of them are in use, each marked with the net it drives (a flop keeps its "
-                        "scan-chain net).", ""]
+                        "scan-chain net)."]
         header.append("In use")
     lines += list_table(header, rows)
     args.out.parent.mkdir(parents=True, exist_ok=True)
