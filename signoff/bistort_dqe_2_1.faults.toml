@@ -17,3 +17,9 @@ fails = "frozen:base_layers"
 name = "v2_1_lane_without_force"
 build = "python3 tests/faults/v2_1_rtl_edit.py lane_without_force && make v2_1_synth"
 fails = "equiv"
+
+# a clear that wins over a drop in the same cycle
+[[fault]]
+name = "v2_1_clear_wins"
+build = "python3 tests/faults/v2_1_rtl_edit.py clear_wins"
+fails = "bench:run/test=stray,verilator+rand+reset+2,verilator+seed+13"
