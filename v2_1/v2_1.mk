@@ -200,3 +200,15 @@ v2_1_picture: $(V21_FINAL_DB)
 v2_1_checks: $(V21_FINAL_GDS) $(V21_VIEWS)
 	$(MAKE) v2_1_route_check v2_1_check_floorplan v2_1_clock_tree v2_1_loop_slack v2_1_eco_paths v2_1_check_vt_mix v2_1_shift_holds
 	$(MAKE) v2_1_xprop v2_1_scan_shift v2_1_equivalence v2_1_masks v2_1_test_masks
+
+# Hand-off reports of 2.1, copied into the integration notes
+.PHONY: v2_1_vt_mix_report v2_1_handoff_reports
+v2_1_vt_mix_report: $(V21_FINAL_DB)
+	mkdir -p $(V21_REPORTS_DIR)
+	python3 scripts/check_vt_mix.py $(V21_FINAL_DIR)/$(TOP).v $(KIT_LEFS) --report $(V21_REPORTS_DIR)/vt_mix.txt
+
+v2_1_handoff_reports: v2_1_vt_mix_report v2_1_loop_slack
+	mkdir -p doc/reports
+	cp $(V21_REPORTS_DIR)/vt_mix.txt doc/reports/vt_mix_2_1.txt
+	cp $(V21_REPORTS_DIR)/loop_slack.txt doc/reports/loop_slack_2_1.txt
+	cp $(V21_REPORTS_DIR)/masks.txt doc/reports/masks_2_1.txt
