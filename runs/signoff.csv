@@ -41,3 +41,17 @@ bistort_dqe_2_0,setup_slack_ns,0.016833
 bistort_dqe_2_0,synth_cells,108870
 bistort_dqe_2_0,timed_endpoints,86936
 bistort_dqe_2_0,wire_length_um,831730
+bistort_dqe_2_1,bench_lane_block_cycles,1190
+bistort_dqe_2_1,cell_area_um2,19358.8
+bistort_dqe_2_1,core_area_um2,52806.7
+bistort_dqe_2_1,die_area_um2,53804
+bistort_dqe_2_1,excepted_endpoints,206
+bistort_dqe_2_1,exceptions,8
+bistort_dqe_2_1,hold_slack_ns,0.006232
+bistort_dqe_2_1,max_delays_ns,0.833
+bistort_dqe_2_1,period_ns,0.833
+bistort_dqe_2_1,power_mw,77.7583
+bistort_dqe_2_1,setup_slack_ns,0.01676
+bistort_dqe_2_1,synth_cells,108477
+bistort_dqe_2_1,timed_endpoints,86940
+bistort_dqe_2_1,wire_length_um,832365
