@@ -263,21 +263,50 @@ V2_SIGNOFF_JOBS ?= 3
 V2_SIGNOFF_FLAGS ?=
 V21_SIGNOFF_FLAGS ?=
 
+# The four sign-off runs take about 5.3 hours one after another, so each level's
+# layout and checks run beside the sign-off of the level before. A level's build
+# writes only its own folder, which that sign-off does not read. Beside the 2.0 run,
+# which holds up to 36 GB, only the 2.1 ECO stage, GDS and views run (about 3 GB),
+# and the 2.1 checks follow it.
+.PHONY: signoff_prep_1_0 signoff_run_1_0 signoff_prep_1_1 signoff_run_1_1 signoff_prep_2_0 signoff_run_2_0 \
+	signoff_prep_2_1 signoff_run_2_1
+
 signoff:
 	$(MAKE) clean
-	$(MAKE) finish views
+	$(MAKE) -j 1 signoff_prep_1_0
+	$(MAKE) -j 2 signoff_run_1_0 signoff_prep_1_1
+	$(MAKE) -j 2 signoff_run_1_1 signoff_prep_2_0
+	$(MAKE) -j 2 signoff_run_2_0 signoff_prep_2_1
+	$(MAKE) -j 1 v2_1_checks
+	$(MAKE) -j 1 signoff_run_2_1
+
+signoff_prep_1_0:
+	$(MAKE) -j 1 finish views
 	$(ROUTE_CHECK) $(ROUTE_DIR)/detail
-	$(MAKE) check_floorplan clock_tree loop_slack
+	$(MAKE) -j 1 check_floorplan clock_tree loop_slack
 	python3 scripts/check_floorplan.py $(ROUTE_DEF) flow/settings.tcl
-	$(MAKE) own_checks
+	$(MAKE) -j 1 own_checks
+
+signoff_run_1_0:
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
-	$(MAKE) eco eco_checks
+
+signoff_prep_1_1:
+	$(MAKE) -j 1 eco eco_checks
+
+signoff_run_1_1:
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_1_1
-	$(MAKE) v2_finish v2_views
-	$(MAKE) v2_checks
+
+signoff_prep_2_0:
+	$(MAKE) -j 1 v2_finish v2_views
+	$(MAKE) -j 1 v2_checks
+
+signoff_run_2_0:
 	signoff run $(V2_CONFIG) $(SIGNOFF_FLAGS) $(V2_SIGNOFF_FLAGS) -j $(V2_SIGNOFF_JOBS) --out $(BUILD)/signoff_2_0
-	$(MAKE) v2_1_finish v2_1_views
-	$(MAKE) v2_1_checks
+
+signoff_prep_2_1:
+	$(MAKE) -j 1 v2_1_finish v2_1_views
+
+signoff_run_2_1:
 	signoff run $(V21_CONFIG) $(SIGNOFF_FLAGS) $(V21_SIGNOFF_FLAGS) -j $(V2_SIGNOFF_JOBS) --out $(BUILD)/signoff_2_1
 
 clean:
