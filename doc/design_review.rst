@@ -184,3 +184,35 @@ block plan, section Release 2.0) against the requirements and the 1.0 reports.
      - A register on the search unit's clamp path moves the clamp reference to S(n+4,0), and U + 4 x EMAX exceeds K.
      - 2.0 adds no register on the clamp path, so K and the compare bounds stand.
      - ``make v2_clamp`` (the clamp constant check on the 2.0 source) and the model's bound checks.
+
+Release 2.1
+-----------
+
+The rows below were found in a review of the plan for release 2.1 (Bistort-DQE
+block plan, section Change 2.1) against the requirements, the interface, the 1.1
+and 2.0 RTL and the 2.0 spare list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 30 30 28
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M-1
+     - medium
+     - An RTL patch that loads summary bits 60:58 from the merge's three-bit ``head`` makes bits 60:59 flops fed by ``head[2:1]``, which leave 0 only in unreachable states while the ECO ties them low. A lane tag carried through the lane adds registers that a metal change cannot add, and a hold term on ``sum_take`` alone misses the loads of a core reset's forced gate. The equivalence checks then fail on points they cannot decide.
+     - The RTL patch mirrors the ECO register for register. Bit 58 takes ``head[0]`` under the summary gate's own enable, and bits 60:59 are literal zeros. The ECO uses the 2.0 summary flop of bit 58, which is on that gate's clock, so no hold term is needed and the forced gate's loads are included.
+     - Sign-off's ``equiv`` and ``rtl`` on the ECO netlist, ``make v2_1_equivalence`` (EQUIVALENT), ``+test=summary_reset`` (core resets while a summary waits and while it is taken, run by sign-off on RTL and both netlists), and the planted fault ``v2_1_lane_without_force``, which ``equiv`` catches.
+   * - M-2
+     - medium
+     - With ``stray`` = 1, software writes STATUS = 0x4. The core clears the flag, ``reg_rst_n`` falls before ``reg_ack`` is seen, a stray beat sets the flag again, and the access is performed again after the reset, clearing it a second time. The drop leaves no trace.
+     - A write-one-to-clear bit cannot be made safe to repeat with spares. The interface states the exception under Requests that meet and Resets: a STATUS clear cut off by a register-port reset can be performed twice, and the second clears drops that came in between.
+     - ``+test=reset_reg``, extended with a STATUS clear at every phase of the reset's start and a stray beat in between, checking that the flag ends clear when the write is repeated and set when its ``reg_ack`` was seen first.
+   * - M-3
+     - low
+     - Write CONTROL = 0x200, wait for ``reg_ack``, then write CONTROL = 0. The next header goes to lane 1 and its summary shows ``lane`` = 1, while the plan said that a block accepted after the first write never shows lane 1 until the next core reset. A bench written from that sentence fails on correct RTL.
+     - The guarantee holds until the next core reset or a later CONTROL write that turns lane l on again, as the interface's Lane control says.
+     - ``+test=lane_off``, checked at the ports through ``lane`` on RTL and on the 2.1 netlists, and ``+test=stray`` with a lane off.

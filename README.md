@@ -301,8 +301,10 @@ It runs the sign-off command's lock, design, bench, mutants and coverage groups,
 the flow through detailed routing with its checks, the floorplan check, the early
 sign-off on the placed design, the project's own checks (`make own_checks`), the
 1.1 configuration's lock, design and bench groups, the 1.1 ECO stage with its
-route check, and the 2.0 configuration's lock, design and bench groups with the 2.0
-flow through detailed routing and its route check.
+route check, the 2.0 configuration's lock, design and bench groups with the 2.0
+flow through detailed routing and its route check, and the 2.1 configuration's
+lock, design and bench groups with the 2.0 fill and the 2.1 ECO stage and its route
+check.
 
 | Target | What it does |
 |---|---|
@@ -313,14 +315,17 @@ flow through detailed routing and its route check.
 | `make clock_tree`, `make loop_slack`, `make shift_holds` | Skew against the plan's budgets, ACS loop slack by lane and state at SS and FF, proof of the shift-mode hold exceptions |
 | `make vt_mix_report`, `make clock_gating_report` | Vt mix by unit, clock gating by unit and the workload's power split (after a sign-off run, whose activity it reads), in `build/reports/` |
 | `make picture`, `make pin_table` | The layout pictures and the integration notes' pin table, from the final DEF |
-| `make signoff` | Everything from a clean checkout, then the whole sign-off of 1.0, 1.1 and 2.0, each after its own checks (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | Everything from a clean checkout, then the whole sign-off of 1.0, 1.1, 2.0 and 2.1, each after its own checks, with each level's layout and checks beside the sign-off of the level before (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make eco`, `make eco_route` | The 1.1 patched copy, its reference synthesis, the ECO stage, fill, GDS and views in `build/eco` |
 | `make eco_checks`, `make eco_scan_shift` | The project's checks on the ECO layout, the loop slack compared with 1.0's |
 | `make eco_release_views`, `make eco_compare_views`, `make eco_picture` | The committed 1.1 views, the 1.1 port timing and pin table against 1.0's, the ECO picture |
 | `make v2_finish`, `make v2_views`, `make v2_release_views` | The 2.0 synthesis, layout, GDS and hand-off views in `build/v2_0`, and the committed 2.0 views |
 | `make v2_checks` | The project's checks on the 2.0 layout: route, floorplan and chain with the 2.0 rules, utilization, clock tree, loop slack, Vt mix, shift holds, four-state reset on RTL and netlist, scan shift, equivalence, clamp constant, lane-link checker |
 | `make v2_handoff_reports`, `make v2_spare_cells`, `make v2_picture` | The 2.0 Vt mix and loop slack reports, the spare-cell table and the picture by unit, into `doc/` |
-| `make -f tests/tb/Makefile run` | The 1.0 top-level testbench, all eleven runs in Verilator (1.1 has twelve, in `eco/design.json`) |
+| `make v2_1_eco`, `make v2_1_finish`, `make v2_1_views`, `make v2_1_release_views` | The 2.1 patched copy, its reference synthesis, the metal-only ECO on the 2.0 final database, GDS and hand-off views in `build/v2_1`, and the committed 2.1 views |
+| `make v2_1_checks` | The project's checks on the 2.1 layout: route, floorplan and chain with the spares in use, clock tree, loop slack against 2.0's, setup and hold through every touched net against 2.0, Vt mix, shift holds, four-state reset on RTL and netlist, scan shift, equivalence with the 2.1 RTL, the mask list and its test |
+| `make v2_1_handoff_reports`, `make v2_1_spare_cells`, `make v2_1_picture` | The 2.1 Vt mix, loop slack and mask reports, the spare-cell table with the cells in use and the ECO picture, into `doc/` |
+| `make -f tests/tb/Makefile run` | The 1.0 top-level testbench, all eleven runs in Verilator (1.1 has twelve, in `eco/design.json`, and 2.1 fourteen, in `v2_1/design.json`) |
 | `tests/unit/run_lane.sh`, `tests/unit/run_traceback.sh` | The lane's and the traceback's unit benches |
 | `python3 model/test_model.py`, `python3 model/bounds.py` | Reference model checks and the compare-window bounds |
 
@@ -341,11 +346,12 @@ and KLayout are used as installed. `build/` can be a link to a folder elsewhere.
 | `rtl/` | Verilog of 1.0, one module per file (`rtl/files.f`) |
 | `eco/` | The 1.1 RTL and testbench patches and the 1.1 design description |
 | `v2_0/` | Release 2.0: design description, constraints of both modes, flow settings and stage scripts, make rules |
+| `v2_1/` | Release 2.1: RTL, testbench and four-state bench patches, design description, spare table, ECO stage, make rules |
 | `model/` | Bit-exact reference model and case generator |
 | `tests/` | Testbench, unit benches, generated cases, SRAM overwrite models, reset, scan and floorplan checks, planted faults (`tests/faults/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `Makefile` | Layout scripts by stage and the project's checks |
-| `signoff/` | Sign-off configurations of 1.0, 1.1 and 2.0, locked limits, modes, planted faults |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, 2.0 and 2.1, locked limits, modes, planted faults |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Known limits
