@@ -205,7 +205,7 @@ and 2.0 RTL and the 2.0 spare list.
      - medium
      - An RTL patch that loads summary bits 60:58 from the merge's three-bit ``head`` makes bits 60:59 flops fed by ``head[2:1]``, which leave 0 only in unreachable states while the ECO ties them low. A lane tag carried through the lane adds registers that a metal change cannot add, and a hold term on ``sum_take`` alone misses the loads of a core reset's forced gate. The equivalence checks then fail on points they cannot decide.
      - The RTL patch mirrors the ECO register for register. Bit 58 takes ``head[0]`` under the summary gate's own enable, and bits 60:59 are literal zeros. The ECO uses the 2.0 summary flop of bit 58, which is on that gate's clock, so no hold term is needed and the forced gate's loads are included.
-     - Sign-off's ``equiv`` and ``rtl`` on the ECO netlist, ``make v2_1_equivalence`` (EQUIVALENT), ``+test=summary_reset`` (core resets while a summary waits and while it is taken, run by sign-off on RTL and both netlists), and the planted fault ``v2_1_lane_without_force``, which ``equiv`` catches.
+     - Sign-off's ``equiv`` and ``rtl`` on the ECO netlist, ``make v2_1_equivalence`` (EQUIVALENT), ``+test=reset_core``, whose 2.1 part puts core resets where a summary waits and where it is taken and checks the lane fields after them (run by sign-off on RTL and both netlists), and the planted fault ``v2_1_lane_without_force``, which ``equiv`` catches.
    * - M-2
      - medium
      - With ``stray`` = 1, software writes STATUS = 0x4. The core clears the flag, ``reg_rst_n`` falls before ``reg_ack`` is seen, a stray beat sets the flag again, and the access is performed again after the reset, clearing it a second time. The drop leaves no trace.
@@ -215,4 +215,4 @@ and 2.0 RTL and the 2.0 spare list.
      - low
      - Write CONTROL = 0x200, wait for ``reg_ack``, then write CONTROL = 0. The next header goes to lane 1 and its summary shows ``lane`` = 1, while the plan said that a block accepted after the first write never shows lane 1 until the next core reset. A bench written from that sentence fails on correct RTL.
      - The guarantee holds until the next core reset or a later CONTROL write that turns lane l on again, as the interface's Lane control says.
-     - ``+test=lane_off``, checked at the ports through ``lane`` on RTL and on the 2.1 netlists, and ``+test=stray`` with a lane off.
+     - ``+test=lane_off``, checked at the ports through ``lane`` on RTL and on the 2.1 netlists, and the 2.1 part of ``+test=reset_core``, which turns a lane off after each reset at a summary.

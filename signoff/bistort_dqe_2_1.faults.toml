@@ -22,4 +22,4 @@ fails = "equiv"
 [[fault]]
 name = "v2_1_clear_wins"
 build = "python3 tests/faults/v2_1_rtl_edit.py clear_wins"
-fails = "bench:run/test=stray,verilator+rand+reset+2,verilator+seed+13"
+fails = "bench:run/test=regs,verilator+rand+reset+2,verilator+seed+4"

@@ -68,9 +68,7 @@
       "+test=directed +verilator+rand+reset+2 +verilator+seed+9",
       "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+10",
       "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=lane_off +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=stray +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=summary_reset +verilator+rand+reset+2 +verilator+seed+14"
+      "+test=lane_off +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/plan.rst",
