@@ -435,6 +435,81 @@ hold buffer sits on a loop path.
    :start-after: Worst of each kind
    :end-before: Worst local skew
 
+Release 2.1
+-----------
+
+Release 2.1 adds the ``stray`` flag (STATUS[2], write one to clear), the summary's
+``lane`` field (bits 60:58, the lane in bit 58 at LANES = 2) and version 0x03 to ID
+(Bistort-DQE interface, sections Register port and Level and summary output). It
+is a metal-only ECO on the 2.0 layout at 833 ps, built by ``make v2_1_finish
+v2_1_views`` into ``build/v2_1``. The committed 2.1 views are
+``views/bistort_dqe_2_1.lef``, ``views/bistort_dqe_2_1_SS.lib`` and
+``views/bistort_dqe_2_1_FF.lib``.
+
+What stays as in 2.0:
+
+* Every cell, fill included, in its place, and so every base layer. Sign-off's
+  frozen group compares the 2.1 final DEF with the 2.0 one and finds no change in
+  base layers, clock tree, ports, pins, pin order or outline (0 cells added,
+  removed, resized or moved). The pin table and the outline above hold for 2.1.
+* The supply pins and grid, clocks, resets, modes and scan ports. The scan chains
+  keep 1,332 flops each, and the spare flop that now holds ``stray`` stays on its
+  chain.
+* Timing inside the block, power and supply: setup +16.8 ps at SS, hold +6.2 ps at
+  FF, 77.76 mW at the workload and a static IR drop of 2.10% on ``VDD`` and 1.62% on
+  ``VSS``, in the 2.1 release run of commit ca5ba85 (``runs/release_2_1.rst``), as in
+  2.0.
+
+What changes for the chip:
+
+* Software reads version 0x03, can read and clear ``stray``, and finds the lane of
+  each block in its summary. A STATUS write with bit 2 set clears the flag, so
+  software that writes STATUS with arbitrary data clears it too.
+* The masks. Only the metal and via layers M2 to M7 and V1 to V6 differ from 2.0,
+  so twelve masks are made again and every base layer, M1 and V0 stay.
+  ``make v2_1_masks`` compares the two GDS files layer by layer with an XOR and
+  fails on any other layer. Its listing is ``doc/reports/masks_2_1.txt``.
+* The timing models. The ECO routes 38 nets again (sign-off's frozen figure), two of
+  which reach ports: ``coef_head`` and ``coef_valid`` gained loads and ``ready`` a new
+  route. In the Liberty views the largest change of a table entry is 19.9 ps at SS
+  and 14.1 ps at FF for ``coef_head``, 15.6 ps and 4.9 ps for ``coef_ready`` and at most
+  3.4 ps and 2.6 ps for every other pin (``scripts/compare_liberty.py`` against the 2.0
+  views). At FF two pins, ``sum_data[36]`` and ``sum_data[39]``, have tables on other
+  axes and were not compared. Read the 2.1 views for chip timing.
+* The spare cells. 15 of the 749 spares are in use. ``doc/spare_cells_2_1.rst`` marks
+  them with the nets they drive (``make v2_1_spare_cells``), and ``v2_1/spares.tsv``
+  gives the reason for each.
+
+The 2.1 hand-off views are built from the ECO layout by ``make v2_1_finish v2_1_views
+v2_1_handoff_reports`` from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout (GDS, with the cells' layouts)
+     - ``build/v2_1/final/bistort_dqe.gds``
+   * - Placed and routed DEF
+     - ``build/v2_1/final/9_final.def``
+   * - Abstract (LEF)
+     - ``build/v2_1/views/bistort_dqe.lef``, committed as ``views/bistort_dqe_2_1.lef``
+   * - Timing at SS (0.63 V, 100 C)
+     - ``build/v2_1/views/bistort_dqe_SS.lib``, committed as ``views/bistort_dqe_2_1_SS.lib``
+   * - Timing at FF (0.77 V, 0 C)
+     - ``build/v2_1/views/bistort_dqe_FF.lib``, committed as ``views/bistort_dqe_2_1_FF.lib``
+   * - Netlist without fillers
+     - ``build/v2_1/views/bistort_dqe.v``
+   * - Parasitics
+     - ``build/v2_1/views/bistort_dqe.spef``
+   * - Constraints, ``func`` and ``shift``
+     - ``build/v2_1/views/bistort_dqe_func.sdc``, ``build/v2_1/views/bistort_dqe_shift.sdc``
+   * - Vt mix, ACS loop slack and mask list
+     - ``doc/reports/vt_mix_2_1.txt``, ``doc/reports/loop_slack_2_1.txt``, ``doc/reports/masks_2_1.txt``
+
+The loop slack of 2.1 is within 0.5 ps of 2.0's on all 32 loop paths, and the Vt mix
+holds the same cells as 2.0's (20.3% SLVT).
+
 Reports
 -------
 

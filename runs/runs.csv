@@ -51,3 +51,7 @@ v2_record_area,02a47e5,"sign-off placement group with --record",,,,,,,19359,"Wro
 release_2_0,82faa73,"signoff run --release -j 3 on the fresh build",16.8,,6.2,0,0,108870,19359,"SIGNOFF PASS bistort_dqe_2_0: 32 passed, frozen passing, record 16 of 16; 96 minutes, at most 36 GB in use in one-minute samples."
 ci_2_0,19b8a74,.ci/run from a fresh clone with an empty home,10.9,0.0,7.1,0,0,,,"make ci with the 2.0 groups and the 2.0 flow through detailed routing: passed, 20.3 minutes."
 release_fresh_clone_all_levels,99d5a8f,make signoff SIGNOFF_FLAGS=--release from a fresh clone,16.8,,6.2,0,0,108870,19359,"SIGNOFF PASS bistort_dqe (31), bistort_dqe_1_1 (32) and bistort_dqe_2_0 (32) in one make run of 227.8 minutes, make exit 0; record 16 of 16 each; 2.0 frozen passing; all final DEFs and GDS byte-equal to the released ones (runs/release_2_0.rst)."
+eco_2_1,308d30d,metal-only ECO on the 2.0 final database,10.9,0.0,7.1,0,0,108870,19359,"15 spare cells connected, 36 nets routed again in 19 s, 0 DRC and 0 antenna; frozen 6 of 6 with 0 cells added, removed, resized or moved (runs/eco_2_1.rst)."
+record_2_1,5e3da73,signoff run --record of nine groups,16.8,,6.2,0,0,108477,19359,"14 figures written to runs/signoff.csv; 54 minutes."
+release_2_1_first,6c6f0c4,signoff run --release (stopped),,,,,,,,"design group failed: 14 bench runs against sign-off's twelve; stopped after 30 minutes (runs/release_2_1.rst)."
+release_2_1,ca5ba85,signoff run --release -j 3,16.8,,6.2,0,0,108477,19359,"SIGNOFF PASS bistort_dqe_2_1: 32 passed; frozen 6 of 6, record 16 of 16, faults 4 of 4; 116 minutes, at most 41.2 GB in use in one-minute samples (runs/release_2_1.rst)."

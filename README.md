@@ -10,7 +10,9 @@ are chosen inside the trellis. It is one flat block, `bistort_dqe`, on ASAP7 at
 (`LANES = 2`) and eight SRAM macros. Release 1.1 adds registers that turn single
 lanes off for dispatch and show which lanes still hold blocks, as a functional ECO
 on the 1.0 layout. Release 2.0 is the 1.2 GHz speed grade of 1.1 (833 ps at SS), laid
-out anew as a drop-in on the 1.1 outline and pins.
+out anew as a drop-in on the 1.1 outline and pins. Release 2.1 adds a flag for
+dropped stray beats and the coding lane in each summary, as a metal-only ECO on the
+2.0 layout with its spare cells.
 
 ![Placement by unit](doc/layout.png)
 
@@ -21,7 +23,16 @@ coloured by unit, and the eight SRAM macros labelled by role. Registers and cloc
 gates take their unit from their names. Unnamed logic cells take the unit of the
 registers that they drive. The routed view is `doc/layout_routed.png`.
 
-**Status: 1.0 (commit edbfed9), 1.1 (commit bc14487) and 2.0 (commit 82faa73) are
+**Status: 2.1 is signed off at commit ca5ba85 by its release run**
+(`runs/release_2_1.rst`, section Release 2.1 below):
+
+    SIGNOFF PASS bistort_dqe_2_1: 32 passed; not applicable: antenna, levels
+
+The 2.1 rows below come from that run and the runs they name. The four-level
+`make signoff` of a fresh clone, which would rebuild and sign off 1.0, 1.1, 2.0 and
+2.1 in one run, has not been run yet, and is open.
+
+**1.0 (commit edbfed9), 1.1 (commit bc14487) and 2.0 (commit 82faa73) are
 signed off, and a fresh clone of commit 99d5a8f rebuilt and signed off all three in
 one `make signoff SIGNOFF_FLAGS=--release`** (227.8 minutes, make exit 0,
 `runs/release_2_0.rst`):
@@ -33,8 +44,8 @@ one `make signoff SIGNOFF_FLAGS=--release`** (227.8 minutes, make exit 0,
 Its final DEFs and GDS of all three levels are byte-equal to the released ones.
 Commit 99d5a8f differs from 82faa73 in documents, records and the Makefile's
 `V2_SIGNOFF_JOBS ?= 3` only. The figures of the 2.0 rows below come from that run and
-the runs they name. Nothing of the three releases is pending; what stays open is
-listed under Known limits.
+the runs they name. Nothing of the four releases is pending in sign-off; what stays
+open is listed under Known limits.
 
 For 1.0, the third whole sign-off run
 printed SIGNOFF PASS on the layout of commit 6c17b4a and wrote the record
@@ -291,6 +302,67 @@ figures. The IR, DRC, LVS, coverage, mutant and fault rows come from that run (t
 same figures as the release runs of 02a47e5 and 82faa73), and the clock,
 loop and scan rows from `make v2_checks` on that layout.
 
+## Release 2.1
+
+Release 2.1 adds a flag for dropped stray beats (`stray`, STATUS[2], write one to
+clear), the lane that coded each block in its summary (`lane`, bits 60:58, bit 58 at
+`LANES = 2`) and version 0x03, as a metal-only ECO on the 2.0 layout at 833 ps. Every
+other bit is as in 2.0. The RTL and testbench changes are patches applied after the
+1.1 patches (`v2_1/rtl.patch`, `v2_1/tb.patch`, `v2_1/xprop.patch`), and the patched
+RTL is synthesized only as the equivalence reference. The ECO stage
+(`v2_1/flow/eco.tcl`, `make v2_1_eco`) reads the 2.0 final database, fill included,
+connects 15 spare cells by query from the spare table `v2_1/spares.tsv` and routes
+the touched nets again. It adds, removes, moves and resizes no cell and runs no
+repair. The plan's section Change 2.1 gives the logic, `runs/eco_2_1.rst` the ECO
+run, and `doc/design_review.rst` the findings M-1 to M-3.
+
+![Release 2.1 ECO on the 2.0 layout](doc/layout_2_1.png)
+
+The picture (`make v2_1_picture`) shows the 15 spares used (red) and the wires of the
+36 nets that the stage routed again (blue) over the 2.0 cells. Most of the new logic
+sits beside dispatch in the middle of the die and in the register bank at the south
+edge. The long blue wires are the tie net that summary bit 58's flop left, which
+spans both lanes, and the run from the merge's `head[0]` to that flop at the west
+edge.
+
+Release 2.1 is signed off at commit ca5ba85: its release run
+(`signoff run signoff/bistort_dqe_2_1.toml --release -j 3`, 116 minutes,
+`runs/release_2_1.rst`) printed
+
+    SIGNOFF PASS bistort_dqe_2_1: 32 passed; not applicable: antenna, levels
+
+with frozen applying and passing (0 changes in base layers, clock tree, ports, pins,
+pin order and outline against the 2.0 final DEF; 0 cells added, removed, resized or
+moved, 38 nets rerouted), the record 16 of 16 and the faults group 4 of 4. The run
+was made on a build of 1.1, 2.0 and 2.1 that `make` had made from the committed
+files. The four-level `make signoff` from a fresh clone has not been run for 2.1
+(Known limits). The first release run, of commit 6c6f0c4, failed its design group on
+fourteen bench runs against sign-off's twelve and was stopped; the 2.1 checks then
+moved into two 1.1 runs.
+
+| Target (specification) | Release 2.1 | Release 2.0 | Status |
+|---|---|---|---|
+| Core clock at SS with OCV, setup | +16.8 ps (func, SS) | +16.8 ps | met |
+| Hold at FF and SS | +6.2 ps (FF) | +6.2 ps | met |
+| New paths, setup at SS and hold at FF | worst +155.5 ps setup, +30.6 ps hold (`make v2_1_eco_paths`) | | met |
+| ACS loop in one cycle, no exception | +85.9 ps ACS, +45.4 ps template-to-rate at SS, within 0.5 ps of 2.0 on all 32 paths (`make v2_1_loop_slack`) | +85.9, +45.4 ps | met |
+| Port registers within 30 ps of the mean arrival | 25.1 ps (SS), summary bit 58 on its 2.0 flop | 25.1 ps | met |
+| Metal-only: base layers, clock tree, ports, pins, pin order, outline | sign-off's frozen group against the 2.0 final DEF, 0 changes each; 0 cells added, removed, resized or moved, 38 nets rerouted | | met |
+| Masks to make again | M2 to M7 and V1 to V6 (`make v2_1_masks`), no base layer | | met |
+| 16 balanced scan chains | 16 chains of 1,332 flops, shift simulation passes | 1,332 | met |
+| Equivalence of the ECO netlist | sign-off's `equiv` and `rtl`; `make v2_1_equivalence` proves it equal to the 2.1 RTL (30 s) | `make v2_equivalence` | met |
+| Static IR drop, at most 3% per rail | 2.10% VDD, 1.62% VSS | 2.10%, 1.62% | met |
+| DRC and LVS decks | 0 judged DRC violations, LVS 7 of 7 | 0, 7 of 7 | met |
+| Coverage, 90% of lines and branches | 100% and 100% (nothing in `uncovered.txt`) | 100% and 100% | met |
+| Mutants | 30 of 30 and 19 of 20 caught (survivor 94, as in 2.0) | 30 of 30 and 19 of 20 | met |
+| Planted 2.1 faults | 4 of 4 caught by sign-off's faults group (spare moved, buffer added: frozen; lane without the forced gate: equiv; clear over a drop: bench) | 4 of 4 (2.0's) | met |
+| Power at the workload | 77.76 mW | 77.76 mW | reported |
+
+The timing, power and area figures come from the 2.1 recording run of commit
+5e3da73 and the release run of commit ca5ba85, which gave the same figures. The
+new-path, loop, port-register, scan and mask rows come from `make v2_1_checks` on
+the same layout (final DEF SHA-256 `b5f9916c...`).
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -390,3 +462,25 @@ and KLayout are used as installed. `build/` can be a link to a folder elsewhere.
 - In 2.0 mutant 94 survives as in 1.1 (19 of 20 caught), and sign-off's `rtl`
   comparison rests 5,739 of 64,637 compare points on 20,000 random cycles;
   `make v2_equivalence` proves the final netlist equal to the RTL.
+- The four-level `make signoff` (1.0, 1.1, 2.0 and 2.1 from a clean checkout, with
+  each level's layout and checks beside the sign-off of the level before) has not
+  been run yet, so its time, its peak memory and the overlapped steps are
+  unmeasured (about 5.3 hours of sign-off runs one after another, from the runs of
+  each level). 2.1 was signed off by its own release run on a build of 1.1, 2.0 and
+  2.1 that `make` had made from the committed files (section Release 2.1).
+- The 2.1 bench runs its new checks inside two 1.1 runs (`+test=regs` and
+  `+test=reset_core`), since sign-off takes twelve runs at most and 1.1 already had
+  twelve.
+- The 2.1 bench's check of a drop in the cycle of a clear assumes that a read and a
+  clear started at the same phase of `reg_clk` are performed in the same core cycle,
+  which the interface does not state and the 2.1 RTL does. A stray beat while a
+  rate-table access waits is not covered. Outside the first 2 x LANES headers after
+  a core reset and outside lanes turned off or idle, the bench checks `lane` only for
+  its range.
+- `make v2_1_equivalence` proves the ECO netlist against the 2.1 RTL only with the
+  synthesis hints fitted to it (49 rows of the register list, `tools/fit_hints.py`),
+  since the ECO netlist keeps the 2.0 synthesis's subset of unread traceback bits.
+  ECO netlists with a wrong read term or summary bit end undecided, not with a
+  counterexample.
+- In the 2.1 FF view two pins (`sum_data[36]`, `sum_data[39]`) have tables on other
+  axes than in 2.0, so the port timing comparison leaves them out.
