@@ -114,5 +114,7 @@ gate fails ``equiv``, and the clear that wins over a same-cycle drop fails
 ``VDD`` and 1.62% on ``VSS``; the ``rtl`` check rests 5,534 of 64,639 compare points on
 20,000 random cycles, as its note says.
 
-Not run: the four-level ``make signoff`` from a fresh clone, and ``.ci/run`` with the
-2.1 steps.
+``.ci/run`` with the 2.1 steps then passed from a fresh clone of commit 2b8e339 with an
+empty environment in 1,142 s (19.0 minutes), and its ECO stage, on a 2.0 layout
+rebuilt from nothing, gave the same 2.1 final DEF (SHA-256 ``b5f9916c...``). Not run:
+the four-level ``make signoff`` from a fresh clone.

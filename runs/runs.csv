@@ -55,3 +55,4 @@ eco_2_1,308d30d,metal-only ECO on the 2.0 final database,10.9,0.0,7.1,0,0,108870
 record_2_1,5e3da73,signoff run --record of nine groups,16.8,,6.2,0,0,108477,19359,"14 figures written to runs/signoff.csv; 54 minutes."
 release_2_1_first,6c6f0c4,signoff run --release (stopped),,,,,,,,"design group failed: 14 bench runs against sign-off's twelve; stopped after 30 minutes (runs/release_2_1.rst)."
 release_2_1,ca5ba85,signoff run --release -j 3,16.8,,6.2,0,0,108477,19359,"SIGNOFF PASS bistort_dqe_2_1: 32 passed; frozen 6 of 6, record 16 of 16, faults 4 of 4; 116 minutes, at most 41.2 GB in use in one-minute samples (runs/release_2_1.rst)."
+ci_2_1,2b8e339,.ci/run from a fresh clone with an empty environment,10.9,0.0,7.1,0,0,,,"make ci with the 2.1 groups, the 2.0 fill and the 2.1 ECO stage: passed, 19.0 minutes; 2.1 final DEF byte-equal to the release build's."

@@ -101,7 +101,10 @@ instances and the largest count that one sign-off run fits
 clone of commit a7808c3 with a private empty home in 13.2 minutes. With the 2.0 lock,
 design and bench groups and the 2.0 flow through detailed routing and its route
 check added, `.ci/run` passed from a fresh clone of commit 19b8a74 with an empty
-home in 20.3 minutes (exit 0).
+home in 20.3 minutes (exit 0). With the 2.1 lock, design and bench groups, the 2.0
+fill and the 2.1 ECO stage with its route check added, `.ci/run` passed from a fresh
+clone of commit 2b8e339 with an empty environment in 19.0 minutes (exit 0), and its
+ECO stage rebuilt the 2.1 final DEF byte-equal to the released one (`b5f9916c...`).
 
 The sign-off groups that do not apply, with the report's reasons: `antenna` (the
 kit has no antenna rules), `frozen` (the configuration freezes nothing, since no
