@@ -242,7 +242,7 @@ registers' clock arrived a mean 230 ps after the ``clk`` port and 81 ps after th
      - 0
    * - ``rst_n``, ``scan_en``, ``scan_in[15:1]`` (in), ``scan_out`` (out)
      - ``clk``
-     - 409 ps (45%)
+     - 409 ps (45%), 375 ps in 2.0 and 2.1
      - 0
    * - ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``scan_in[0]`` (in), ``reg_ack``, ``reg_rdata`` (out)
      - ``reg_clk``
@@ -352,9 +352,9 @@ Release 2.0
 -----------
 
 Release 2.0 is the 1.2 GHz speed grade of the 1.1 function: ``clk`` at 833 ps at SS,
-0.63 V, 100 C, with the OCV, uncertainty and port delays in ps of 1.0. It is laid out
-anew and built by ``make v2_finish v2_views`` into ``build/v2_0``. The committed 2.0
-views are ``views/bistort_dqe_2_0.lef``, ``views/bistort_dqe_2_0_SS.lib`` and
+0.63 V, 100 C, with the OCV and uncertainty of 1.0. It is laid out anew and built by
+``make v2_finish v2_views`` into ``build/v2_0``. The committed 2.0 views are
+``views/bistort_dqe_2_0.lef``, ``views/bistort_dqe_2_0_SS.lib`` and
 ``views/bistort_dqe_2_0_FF.lib``. The constraints of both modes are in
 ``v2_0/constraints``, and ``build/v2_0/views`` holds them resolved against the 2.0
 clock tree.
@@ -366,8 +366,9 @@ What stays as in 1.1:
   and outline, and the floorplan check compares every pin shape with 1.1's. The pin
   table below holds for 2.0 as well.
 * The supply pins, the register map and its behaviour (ID reads 0x02), clocks,
-  resets, modes and scan ports. The port budgets in ps are those of 1.1, so only
-  ``clk``'s period changes in the chip's constraints.
+  resets, modes and scan ports. The coefficient and result budgets stay at 360 and
+  455 ps, while the 45% budgets of ``clk`` follow the period and are 375 ps at
+  833 ps (section Port timing).
 
 What changes for the chip:
 

@@ -190,12 +190,14 @@ header is expected is accepted and dropped. In release 2.1 such a drop sets
      - Ignored
 
 A header is accepted when a lane that is on has a free coefficient buffer, the
-``hold`` bit of CONTROL is 0 and no rate-table access is waiting. Where a header is
-expected, ``coef_ready`` waits for these conditions whatever ``coef_head`` is, so a
-stray beat is dropped only when a header could have been accepted. Dispatch takes
-lanes in round-robin order and passes over a lane that is off or has no free
-buffer. It writes 64 bits a cycle, so ``coef_ready`` is high at most every other
-cycle during a block. In release 1.0 every lane is on.
+``hold`` bit of CONTROL is 0 and no rate-table access is waiting. ``coef_ready``
+rises within two cycles once these conditions hold. Where a header is expected,
+``coef_ready`` waits for these conditions whatever ``coef_head`` is, so a stray beat
+is dropped only when a header could have been accepted. Dispatch takes lanes in
+round-robin order and passes over a lane that is off or has no free buffer. It
+writes 64 bits a cycle, so ``coef_ready`` is low in the cycle after each coefficient
+beat that it takes. The source may lower ``coef_valid``, or change the beat, before
+it is transferred. In release 1.0 every lane is on.
 
 Level and summary output
 ------------------------
@@ -249,6 +251,11 @@ The register port uses a four-phase handshake on ``reg_clk``. The requester rais
 requester raises the next ``reg_req`` only after it has seen ``reg_ack`` low. ``reg_rdata``
 is valid while ``reg_ack`` is high after a read. An access takes about four
 ``reg_clk`` cycles plus the core access, which can wait as described below.
+
+The core performs a read and a write of a register other than RATE the same number
+of ``clk`` cycles after the request reaches it, so two accesses started at the same
+phase of ``reg_clk`` are performed in the same ``clk`` cycle. ``reg_ack`` rises two to
+four ``reg_clk`` cycles after the core performs the access.
 
 .. list-table:: Registers (32-bit, word addresses)
    :header-rows: 1
@@ -311,7 +318,7 @@ defined in the plan (Rates).
      - ``hold``
      - RW
      - 0
-     - No further header is accepted while it is 1
+     - No header is accepted while it is 1. A header can still be accepted in the cycle after the write that sets it takes effect in the core
    * - CONTROL
      - 8+l, l < LANES
      - ``lane_off[l]``
@@ -341,7 +348,7 @@ defined in the plan (Rates).
      - in flight
      - RO
      - 0
-     - Blocks accepted whose summary has not yet been transferred
+     - Headers accepted whose summary has not yet been transferred
    * - STATUS
      - 16+l, l < LANES
      - ``lane_busy[l]``
@@ -413,9 +420,11 @@ reset while the coefficient source is held off, because the first header after a
 core reset can go to any lane, and a CONTROL write acknowledged while a core reset
 begins may be lost with it.
 
-``lane_busy[l]`` is 1 from the cycle after a header for lane l is accepted to the
-cycle after the summary of the last block that the lane holds is transferred. A
-lane holds each of its blocks in one of these places, one block to a place:
+``lane_busy[l]`` is 1 from the second cycle after a header for lane l is accepted
+until the second cycle after the summary of the last block that the lane holds is
+transferred. The in-flight count, ``idle``, BLOCKS_IN and BLOCKS_OUT change in the
+same cycles. A lane holds each of its blocks in one of these places, one block to
+a place:
 
 * each of its two coefficient buffers, while the block is written, waits or runs
   its forward pass
@@ -438,8 +447,8 @@ Requests that meet
      - The access waits (no ``reg_ack``) until no accepted block awaits its rate load. While it waits, no header is accepted, so it cannot wait forever. Each accepted block therefore uses the tables that were in force when its header was accepted
    * - The rate loader and a RATE access on the table memory
      - The loader has the memory. The access is made in a cycle the loader does not use
-   * - A CONTROL write of ``hold`` and a header in the same cycle
-     - The header is accepted if it was offered before the write takes effect in the core. The order is free for the requester
+   * - A CONTROL write of ``hold`` and a header in the same cycle or the cycles around it
+     - A header can be accepted before the write takes effect in the core, or in the cycle after. No header is accepted after ``reg_ack`` has risen
    * - A STATUS, BLOCKS_IN or BLOCKS_OUT read and a block event in the same cycle
      - The read returns the value before or after the event. The order is free
    * - Dispatch and a lane on one coefficient buffer
@@ -469,7 +478,8 @@ clock on assertion and on release, so no flop changes inside a setup window
 because of a reset. In each domain the synchronized reset first closes the
 handshake outputs, and one cycle later resets the logic and forces every clock
 gate of the domain open. On release both end together. Both clocks must run
-during a reset.
+during a reset. Outside a reset either clock may stop. The other domain then waits
+at the register port's handshake.
 
 .. list-table::
    :header-rows: 1
@@ -487,17 +497,20 @@ during a reset.
      - Both lengths
      - Each as above. An access is never acknowledged until both resets have ended
 
-The core reset is at least 24 ``clk`` cycles (about six ``reg_clk`` cycles). This
-covers two crossings. An acknowledge cut short by the reset has crossed to
-``reg_clk`` and its read data has been taken before the access is performed again.
-When both resets start together, as at power-up, the register port has cleared
-its request and the core's synchronizer has seen it cleared before the core logic
-leaves reset, so no access starts from the power-up state.
+The minimum lengths hold for ``clk`` at most 1.2 GHz and ``reg_clk`` at most 275 MHz.
+The core reset's 24 ``clk`` cycles cover two crossings, which take about six
+``reg_clk`` cycles. With a slower ``reg_clk``, ``rst_n`` must also last six ``reg_clk``
+cycles. An acknowledge cut short by the reset has crossed to ``reg_clk`` and its
+read data has been taken before the access is performed again. When both resets
+start together, as at power-up, the register port has cleared its request and the
+core's synchronizer has seen it cleared before the core logic leaves reset, so no
+access starts from the power-up state.
 
-No port accepts a transfer while the logic behind it is in reset: ``coef_ready`` is low
-and no level or summary is offered during a core reset, and ``reg_ack`` cannot rise
-during a register-port reset. During a core reset ``reg_ack`` can rise only for an
-access that the core performed before the reset began.
+Each port is closed within the window that the table gives, which starts at the
+second edge of its clock after the reset falls, and the logic behind it is reset
+one cycle later. No port therefore accepts a transfer while that logic is in reset.
+During a core reset ``reg_ack`` can rise only for an access that the core performed
+before the reset began.
 
 Modes and test
 --------------

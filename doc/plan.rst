@@ -425,6 +425,11 @@ The coefficient buffer of a finished forward pass is free for dispatch at once.
    * - Total, against the specification's 1,400
      - about 1,310
 
+The specification's 1,400 cycles count each 32x32 block from the later of its last
+coefficient beat and the transfer of the summary of the lane's previous block to
+the transfer of its own summary, with the outputs ready and no earlier block
+waiting to leave.
+
 Dispatch writes 64 bits a cycle, so a 32x32 block takes 256 cycles to arrive and
 four lanes use about 1,024 of every 1,310 input cycles.
 
@@ -727,12 +732,13 @@ Release 2.0
 -----------
 
 Release 2.0 is the 1.1 function closed at 1.2 GHz (833 ps) at SS, 0.63 V, 100 C, with
-the OCV, uncertainty and port delays in ps of 1.0. It is a drop-in for 1.1: the
-outline, pins, pin order, supply and register map are those of 1.1, and ID still
-reads 0x02. The block is synthesized again from the 1.1 copy of the RTL and laid out
-anew. The 2.0 constraints, design description and flow are in ``v2_0/``, and ``make``
-builds them in ``build/v2_0``. The 1.0 RTL, constraints and flow and the 1.1 ECO stay
-as released.
+the OCV and uncertainty of 1.0. The coefficient and result port budgets stay at 360
+and 455 ps in 2.0 and 2.1, and the 45% budgets of ``clk`` are 375 ps at 833 ps. It is
+a drop-in for 1.1: the outline, pins, pin order, supply and register map are those of
+1.1, and ID still reads 0x02. The block is synthesized again from the 1.1 copy of the
+RTL and laid out anew. The 2.0 constraints, design description and flow are in
+``v2_0/``, and ``make`` builds them in ``build/v2_0``. The 1.0 RTL, constraints and
+flow and the 1.1 ECO stay as released.
 
 Source and budget
 ~~~~~~~~~~~~~~~~~

@@ -78,7 +78,7 @@ names another source.
 | Hold at FF and SS, 8 ps uncertainty | +4.5 ps (FF), +14.9 ps (SS) | met |
 | Scan shift at 100 MHz, setup and hold, both clocks in phase | +4.88 ns setup (SS); chain 0's lockup step +4.90 ns hold (FF) | met |
 | ACS loop in one cycle, no exception | +65.6 ps ACS, +43.5 ps template-to-rate at SS (`make loop_slack`) | met |
-| Lane cycles a 32x32 block, at most 1,400 | 1,190 (`FIGURE lane_block_cycles`, workload run) | met |
+| Lane cycles a 32x32 block, at most 1,400 | 1,190, the mean over the workload run (`FIGURE lane_block_cycles`) | met |
 | Static IR drop, at most 3% per rail | 1.80% VDD, 1.80% VSS (12.6 mV each) | met |
 | Router DRC | 0 | met |
 | DRC and LVS decks | passed (no class beyond a stock block's) | met |
@@ -217,7 +217,7 @@ Its frozen group compared the final DEF with the 1.0 final DEF:
 | Hold at FF and SS | +4.3 ps (FF), +15.1 ps (SS) | +4.5 ps, +14.9 ps | met |
 | Scan shift at 100 MHz, setup | +4.88 ns (SS) | +4.88 ns | met |
 | ACS loop in one cycle, no exception | +65.5 ps ACS, +43.5 ps template-to-rate at SS, every loop path within 0.3 ps of 1.0's with the same cells | +65.6, +43.5 ps | met |
-| Lane cycles a 32x32 block, at most 1,400 | 1,190 | 1,190 | met |
+| Lane cycles a 32x32 block, at most 1,400 | 1,190, the mean over the workload run | 1,190 | met |
 | Static IR drop, at most 3% per rail | 1.80% | 1.80% | met |
 | Router DRC, DRC and LVS decks | 0, passed | 0, passed | met |
 | SLVT at most 32% of cells | 16.1% of 119,957 cells | 16.1% of 119,879 | met |
@@ -244,12 +244,13 @@ What stays open in 1.1 is listed under Known limits.
 
 ## Release 2.0
 
-Release 2.0 is the 1.1 function closed at 1.2 GHz: `clk` at 833 ps at SS, 0.63 V,
-100 C, with 1.0's OCV, uncertainty and port delays in ps. It keeps 1.1's outline,
-pins, pin order, supply and register map (ID reads 0x02), and is synthesized again
-from the 1.1 copy of the RTL and laid out anew (`make v2_finish v2_views`, into
-`build/v2_0`). No RTL change was needed. The plan's section Release 2.0 gives the
-floorplan, spares and clock budgets, `runs/v2_place_first.rst` and
+Release 2.0 is the 1.1 function closed at 1.2 GHz: `clk` at 833 ps at SS, 0.63 V, 100
+C, with 1.0's OCV and uncertainty. The coefficient and result port budgets stay at
+360 and 455 ps in 2.0 and 2.1, and the 45% budgets of `clk` are 375 ps at 833 ps. It
+keeps 1.1's outline, pins, pin order, supply and register map (ID reads 0x02), and is
+synthesized again from the 1.1 copy of the RTL and laid out anew (`make v2_finish
+v2_views`, into `build/v2_0`). No RTL change was needed. The plan's section Release
+2.0 gives the floorplan, spares and clock budgets, `runs/v2_place_first.rst` and
 `runs/v2_closure.rst` the runs, and `doc/design_review.rst` the findings S-1 to S-6.
 
 ![Release 2.0 placement by unit](doc/layout_2_0.png)
@@ -284,7 +285,7 @@ What stays open in 2.0 is listed under Known limits.
 | Global skew of `clk` at SS, at most 60 ps (plan) | 57.0 ps, insertion 229.6 to 286.6 ps (`make v2_clock_tree`) | 97.7 ps against the flow's 100 ps | met |
 | Loop registers' spread at SS, at most 10 ps (plan) | 3.7 ps (cost registers), 6.2 ps (template and edge-cost registers) | 8.2 ps against 30 ps | met |
 | Port registers within 30 ps of the mean arrival | 25.1 ps (SS) | 27.9 ps | met |
-| Lane cycles a 32x32 block, at most 1,400 | 1,190 | 1,190 | met |
+| Lane cycles a 32x32 block, at most 1,400 | 1,190, the mean over the workload run | 1,190 | met |
 | SLVT at most 32% of cells | 20.3% of 127,984 cells | 16.1% of 119,957 | met |
 | 16 balanced scan chains, spares stitched | 16 chains of 1,332 flops, shift simulation passes | 1,324 and 1,325 | met |
 | Spare cells, about 0.5% | 642 spares in 107 clusters, tied, in every region | none | met |
@@ -474,12 +475,9 @@ and KLayout are used as installed. `build/` can be a link to a folder elsewhere.
 - The 2.1 bench runs its new checks inside two 1.1 runs (`+test=regs` and
   `+test=reset_core`), since sign-off takes twelve runs at most and 1.1 already had
   twelve.
-- The 2.1 bench's check of a drop in the cycle of a clear assumes that a read and a
-  clear started at the same phase of `reg_clk` are performed in the same core cycle,
-  which the interface does not state and the 2.1 RTL does. A stray beat while a
-  rate-table access waits is not covered. Outside the first 2 x LANES headers after
-  a core reset and outside lanes turned off or idle, the bench checks `lane` only for
-  its range.
+- In the 2.1 bench a stray beat while a rate-table access waits is not covered.
+  Outside the first 2 x LANES headers after a core reset and outside lanes turned off
+  or idle, the bench checks `lane` only for its range.
 - `make v2_1_equivalence` proves the ECO netlist against the 2.1 RTL only with the
   synthesis hints fitted to it (49 rows of the register list, `tools/fit_hints.py`),
   since the ECO netlist keeps the 2.0 synthesis's subset of unread traceback bits.
