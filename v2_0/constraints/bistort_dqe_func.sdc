@@ -1,7 +1,8 @@
 # Bistort-DQE 2.0 functional mode: the 1.2 GHz speed grade
 # Arranged by clock and interface as the 1.0 constraints; only the core clock
-# period changes. Port delays stay in ps, and the crossings take the shorter
-# period, now 833 ps, as their maximum delay.
+# period changes. The coefficient and result budgets stay at 360 and 455 ps, the
+# 45% budgets follow the period (375 ps at 833 ps), and the crossings take the
+# shorter period, now 833 ps, as their maximum delay.
 
 set_units -time ps -capacitance fF
 
