@@ -230,6 +230,8 @@ loop_slack: $(ROUTE_DB)
 	exit $$status
 
 # Checks of every landing
+# The 2.2 floorplan check takes its pins from the 2.0 final DEF, which is built
+# here by the 2.1 ECO stage, so the 2.2 steps stay after it.
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
 	$(MAKE) route
@@ -250,26 +252,34 @@ ci:
 	signoff run $(V21_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_2_1
 	$(MAKE) v2_1_eco
 	$(V21_ROUTE_CHECK) $(V21_ROUTE_DIR)/detail
+	$(MAKE) v2_2_source
+	$(MAKE) v2_2_route
+	$(V22_ROUTE_CHECK) $(V22_ROUTE_DIR)/detail
+	$(MAKE) v2_2_check_floorplan
+	$(MAKE) v2_2_test_check_floorplan
+	signoff run $(V22_CONFIG) --early $(V22_STITCH_DEF) --out $(BUILD)/signoff_early_2_2
+	signoff run $(V22_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci_2_2
 
-# Everything from a clean checkout, then the whole sign-off of 1.0, 1.1, 2.0 and 2.1
+# Everything from a clean checkout, then the whole sign-off of 1.0, 1.1, 2.0, 2.1 and 2.2
 # SIGNOFF_FLAGS can add --release or --record to every run.
 SIGNOFF_FLAGS ?=
 # The 2.0 run holds 133,000 placed cells and ran out of memory on 47 GB three times,
 # with the default parallelism and with four cores (four compilers of the gate-level
 # bench at 8 GB each beside the run's own 20 GB), so it takes three (the release run of 82faa73 used at most 36 GB in one-minute samples).
 # V2_SIGNOFF_FLAGS adds flags to the 2.0 run alone (--record for its first record),
-# V21_SIGNOFF_FLAGS to the 2.1 run, which takes as many jobs as 2.0's.
+# V21_SIGNOFF_FLAGS and V22_SIGNOFF_FLAGS to the 2.1 and 2.2 runs, which take as many jobs as 2.0's.
 V2_SIGNOFF_JOBS ?= 3
 V2_SIGNOFF_FLAGS ?=
 V21_SIGNOFF_FLAGS ?=
+V22_SIGNOFF_FLAGS ?=
 
-# The four sign-off runs take about 5.3 hours one after another, so each level's
+# The five sign-off runs take about seven hours one after another, so each level's
 # layout and checks run beside the sign-off of the level before. A level's build
-# writes only its own folder, which that sign-off does not read. Beside the 2.0 run,
-# which holds up to 36 GB, only the 2.1 ECO stage, GDS and views run (about 3 GB),
-# and the 2.1 checks follow it.
+# writes only its own folder, which that sign-off does not read. Beside the 2.0 and
+# 2.1 runs, which hold up to 41 GB, only the next level's layout and views run, and
+# its checks follow the run.
 .PHONY: signoff_prep_1_0 signoff_run_1_0 signoff_prep_1_1 signoff_run_1_1 signoff_prep_2_0 signoff_run_2_0 \
-	signoff_prep_2_1 signoff_run_2_1
+	signoff_prep_2_1 signoff_run_2_1 signoff_prep_2_2 signoff_run_2_2
 
 signoff:
 	$(MAKE) clean
@@ -278,7 +288,9 @@ signoff:
 	$(MAKE) -j 2 signoff_run_1_1 signoff_prep_2_0
 	$(MAKE) -j 2 signoff_run_2_0 signoff_prep_2_1
 	$(MAKE) -j 1 v2_1_checks
-	$(MAKE) -j 1 signoff_run_2_1
+	$(MAKE) -j 2 signoff_run_2_1 signoff_prep_2_2
+	$(MAKE) -j 1 v2_2_checks
+	$(MAKE) -j 1 signoff_run_2_2
 
 signoff_prep_1_0:
 	$(MAKE) -j 1 finish views
@@ -309,9 +321,15 @@ signoff_prep_2_1:
 signoff_run_2_1:
 	signoff run $(V21_CONFIG) $(SIGNOFF_FLAGS) $(V21_SIGNOFF_FLAGS) -j $(V2_SIGNOFF_JOBS) --out $(BUILD)/signoff_2_1
 
+signoff_prep_2_2:
+	$(MAKE) -j 1 v2_2_finish v2_2_views
+
+signoff_run_2_2:
+	signoff run $(V22_CONFIG) $(SIGNOFF_FLAGS) $(V22_SIGNOFF_FLAGS) -j $(V2_SIGNOFF_JOBS) --out $(BUILD)/signoff_2_2
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(SCAN_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) \
-	  $(BUILD)/check_floorplan $(BUILD)/eco $(BUILD)/v2_0 $(BUILD)/v2_1
+	  $(BUILD)/check_floorplan $(BUILD)/eco $(BUILD)/v2_0 $(BUILD)/v2_1 $(BUILD)/v2_2 $(BUILD)/v2_2_tb
 
 # Project checks on the final netlist
 .PHONY: own_checks check_vt_mix vt_mix_report clock_gating_report
@@ -458,6 +476,7 @@ eco_scan_shift:
 # Release 2.0
 include v2_0/v2_0.mk
 include v2_1/v2_1.mk
+include v2_2/v2_2.mk
 
 # Kept last, so that the build's default goal stays first
 include tools/checks.mk

@@ -146,3 +146,8 @@ set hold_margin 8
 # Routing and fill
 set droute_iterations 64
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Settings of a later release laid out with these scripts
+if {[info exists ::env(FLOW_OVERRIDES)]} {
+  source $::env(FLOW_OVERRIDES)
+}
