@@ -371,13 +371,39 @@ def port_tree(port, nets, net_of, masters):
     return reached
 
 
+def pending_rows(path, name):
+    """Reasons by item pattern of the floorplan items that the pending list excuses for this design."""
+    rows = {}
+    if path is None:
+        return rows
+    if not path.exists():
+        sys.exit(f"floorplan check: pending list {path} does not exist")
+    for line in path.read_text().splitlines():
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#"):
+            continue
+        parts = words[0].split(":")
+        if len(parts) == 3 and fnmatch.fnmatchcase(name, parts[0]) and parts[1] == "floorplan":
+            rows[parts[2]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, excused=None):
         self.failed = []
+        self.excused = excused or {}
+        self.listed = set()
+        self.passed = set()
 
     def check(self, name, ok, detail):
+        rows = [pattern for pattern in self.excused if fnmatch.fnmatchcase(name, pattern)]
+        if ok:
+            self.passed.add(name)
+        elif rows:
+            self.listed.update(rows)
+            detail += " (listed in the pending list)"
         print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}", flush=True)
-        if not ok:
+        if not ok and not rows:
             self.failed.append(name)
 
 
@@ -393,7 +419,13 @@ def main():
                         help="require tied spare cell clusters in every region")
     parser.add_argument("--spares-used", type=pathlib.Path, metavar="TABLE",
                         help="an ECO's spare table: exactly its cells leave their tie")
+    parser.add_argument("--pending", type=pathlib.Path, metavar="LIST",
+                        help="a pending list whose NAME:floorplan:ITEM rows excuse failing items")
+    parser.add_argument("--name", default="",
+                        help="the design's name in the pending list")
     args = parser.parse_args()
+    if args.pending and not args.name:
+        parser.error("--pending needs --name")
     used_spares = {}
     if args.spares_used:
         if not args.spares:
@@ -418,7 +450,7 @@ def main():
     print(f"reading {args.def_file}", flush=True)
     text = args.def_file.read_text()
     die, components, pins, nets = parse_def(text)
-    report = Report()
+    report = Report(pending_rows(args.pending, args.name))
 
     # Outline
     shape = l_shape(die)
@@ -786,9 +818,18 @@ def main():
                      f"{count - len(floating)} of {count} spare cell inputs connected and driven; "
                      f"floating {floating[:5]}")
 
+    # A pending row under which nothing fails must go
+    for pattern, reason in sorted(report.excused.items()):
+        if pattern in report.listed:
+            print(f"pending  {pattern}: {reason}")
+        else:
+            report.failed.append(f"pending row {pattern} (nothing under it fails)")
     if report.failed:
         print(f"floorplan check failed: {', '.join(sorted(set(report.failed)))}")
         sys.exit(1)
+    if report.listed:
+        print(f"floorplan check passed but for {len(report.listed)} item(s) in the pending list")
+        return
     print("floorplan check passed")
 
 

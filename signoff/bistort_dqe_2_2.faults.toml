@@ -11,3 +11,9 @@ fails = "bench:run/test=reset_reg,verilator+rand+reset+2,verilator+seed+6"
 name = "v2_2_next_rates_of_running_block"
 build = "python3 tests/faults/v2_2_rtl_edit.py next_rates_of_running_block"
 fails = "bench:run/test=mixed,verilator+rand+reset+2,verilator+seed+2"
+
+# coef_valid's pin moved off its edge in the final DEF
+[[fault]]
+name = "v2_2_pin_moved"
+build = "python3 tests/faults/move_pin_off_edge.py build/v2_2/final/9_final.def"
+fails = "frozen:pins"

@@ -129,11 +129,19 @@ $(V22_GLOBAL_DB): $(V22_ROUTE_DIR)/global.stamp
 
 # Detailed route
 $(V22_ROUTE_DIR)/detail.stamp: $(V22_GLOBAL_DB) FORCE
-	@$(STAMP) $@ $(V2_TEXT) $(V22_SETTINGS) $(V2_FLOW)/detail_route.tcl $(V2_LATE) $(V22_GLOBAL_DB)
+	@$(STAMP) $@ $(V2_TEXT) $(V22_SETTINGS) $(V2_FLOW)/detail_route.tcl v2_2/flow/hold_eco.tcl $(V2_LATE) $(V22_GLOBAL_DB)
 
+# The detailed route is kept as 8_detail, and the hold repair on it writes 8_route
 $(V22_ROUTE_DB): $(V22_ROUTE_DIR)/detail.stamp
 	python3 scripts/check_global_route.py $(V22_ROUTE_DIR)/global --setup-floor -18 --hold-floor -10 --settings $(V2_FLOW)/settings.tcl
 	$(V22_LAYOUT) $(V2_FLOW)/detail_route.tcl > $(V22_ROUTE_DIR)/8_route.log 2>&1 || (tail -20 $(V22_ROUTE_DIR)/8_route.log; exit 1)
+	@cat $(V22_ROUTE_DIR)/detail/summary.txt
+	mv $(V22_ROUTE_DIR)/8_route.odb $(V22_ROUTE_DIR)/8_detail.odb
+	mv $(V22_ROUTE_DIR)/8_route.def $(V22_ROUTE_DIR)/8_detail.def
+	rm -rf $(V22_ROUTE_DIR)/detail_first
+	mv $(V22_ROUTE_DIR)/detail $(V22_ROUTE_DIR)/detail_first
+	$(V22_LAYOUT) v2_2/flow/hold_eco.tcl > $(V22_ROUTE_DIR)/8_eco.log 2>&1 || (tail -20 $(V22_ROUTE_DIR)/8_eco.log; exit 1)
+	@grep -h "^\(hold repair\|routing\|antenna\)" $(V22_ROUTE_DIR)/8_eco.log
 	@cat $(V22_ROUTE_DIR)/detail/summary.txt
 
 # Fill, final DEF and netlist, and the GDS
@@ -238,7 +246,7 @@ v2_2_picture: $(V22_FINAL_GDS)
 	python3 scripts/layout_picture.py units $(V22_FINAL_DEF) $(V22_PICTURE_PNG) --rtl $(V22_SRC)/rtl
 
 # Floorplan and chain check with the 2.0 rules, on the stitched and the routed DEF
-V22_FLOORPLAN_FLAGS := $(V2_FLOW)/settings.tcl --pins-from $(V2_FINAL_DEF) --regions --spares
+V22_FLOORPLAN_FLAGS := $(V2_FLOW)/settings.tcl --pins-from $(V2_FINAL_DEF) --regions --spares --pending signoff/own_pending --name $(TOP)_2_2
 
 .PHONY: v2_2_check_floorplan v2_2_test_check_floorplan v2_2_spare_cells v2_2_clamp
 v2_2_check_floorplan: $(V22_STITCH_DB) $(V22_ROUTE_DB) $(V2_FINAL_DEF)

@@ -22,6 +22,17 @@ file mkdir $cts_dir
 clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew
 report_cts -out_file $cts_dir/cts.rpt
 
+# Keep the spare flops from repair where the settings ask for it
+# A spare flop drives only the next flop of its scan chain, and repair may resize it
+# for that link. The floorplan check wants every spare in its own master.
+if {[info exists keep_spare_flops] && $keep_spare_flops} {
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_.*_sdfhx1$} [$inst getName]]} {
+      set_dont_touch [$inst getName]
+    }
+  }
+}
+
 # Find the ungated leaf nets of a clock
 # The walk goes from the port through buffers and inverters only, keeps the
 # polarity, and stops at clock gates, so an SRAM never lands behind a gate.
@@ -106,7 +117,16 @@ dict for {inst clock_net} $macro_clocks {
   set macro_x [lindex [center [$inst getBBox]] 0]
   set step [ord::microns_to_dbu 1.0]
   set buffer_x [expr {$x > $macro_x ? $x + $step : $x - $step - [[$buffer getMaster] getWidth]}]
-  $buffer setLocation $buffer_x $y
+  set buffer_y $y
+  # Put the buffer beside the leaf buffer instead, where the settings ask for it
+  # The leaf's input net is driven by a small tree buffer, and stretched to a pin
+  # 36 um away it clocked that SRAM 25 ps after the flops. The strong buffer drives
+  # the long wire better.
+  if {[info exists sram_buffer_at_leaf] && $sram_buffer_at_leaf} {
+    lassign [center [$leaf_driver getBBox]] leaf_x buffer_y
+    set buffer_x [expr {$leaf_x + $step}]
+  }
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
   set net [odb::dbNet_create $block sram_clock_$index]
