@@ -230,35 +230,69 @@ loop_slack: $(ROUTE_DB)
 	exit $$status
 
 # Checks of every landing
-# The 2.2 floorplan check takes its pins from the 2.0 final DEF, which is built
-# here by the 2.1 ECO stage, so the 2.2 steps stay after it.
+# The layout steps and the sign-off runs go in two chains side by side, with one
+# sign-off run at a time. Every level is synthesized first, because a sign-off run
+# reads the level's netlist when it exists and must not meet one half written.
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci
-	$(MAKE) route
+	$(MAKE) -j 1 synth eco_synth v2_synth v2_1_synth v2_2_synth
+	$(MAKE) -j 2 ci_early_2_2
+
+.PHONY: ci_layout_1_0 ci_own_checks ci_layout_1_1 ci_layout_2_0 ci_layout_2_1 ci_layout_2_2 \
+	ci_signoff_1_0 ci_early_1_0 ci_signoff_1_1 ci_signoff_2_0 ci_signoff_2_1 ci_signoff_2_2 ci_early_2_2
+
+# Layout chain
+ci_layout_1_0:
+	$(MAKE) -j 1 route
 	$(ROUTE_CHECK) $(ROUTE_DIR)/detail
-	$(MAKE) check_floorplan
+	$(MAKE) -j 1 check_floorplan
 	python3 scripts/check_floorplan.py $(ROUTE_DEF) flow/settings.tcl
-	signoff run $(CONFIG) --early $(STITCH_DEF) --out $(BUILD)/signoff_early
-	$(MAKE) own_checks
-	$(MAKE) eco_source
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_1_1
-	$(MAKE) eco_route
+
+ci_own_checks: ci_layout_1_0
+	$(MAKE) -j 1 own_checks
+
+ci_layout_1_1: ci_own_checks
+	$(MAKE) -j 1 eco_route
 	$(ECO_ROUTE_CHECK) $(ECO_ROUTE_DIR)/detail
-	$(MAKE) v2_source
-	signoff run $(V2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_2_0
-	$(MAKE) v2_route
+
+ci_layout_2_0: ci_layout_1_1
+	$(MAKE) -j 1 v2_route
 	$(V2_ROUTE_CHECK) $(V2_ROUTE_DIR)/detail
-	$(MAKE) v2_1_source
-	signoff run $(V21_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_2_1
-	$(MAKE) v2_1_eco
+
+ci_layout_2_1: ci_layout_2_0
+	$(MAKE) -j 1 v2_1_eco
 	$(V21_ROUTE_CHECK) $(V21_ROUTE_DIR)/detail
-	$(MAKE) v2_2_source
-	$(MAKE) v2_2_route
+
+# The 2.2 floorplan check takes its pins from the 2.0 final DEF, which the 2.1 ECO
+# stage builds.
+ci_layout_2_2: ci_layout_2_1
+	$(MAKE) -j 1 v2_2_route
 	$(V22_ROUTE_CHECK) $(V22_ROUTE_DIR)/detail
-	$(MAKE) v2_2_check_floorplan
-	$(MAKE) v2_2_test_check_floorplan
-	signoff run $(V22_CONFIG) --early $(V22_STITCH_DEF) --out $(BUILD)/signoff_early_2_2
+	$(MAKE) -j 1 v2_2_check_floorplan
+	$(MAKE) -j 1 v2_2_test_check_floorplan
+
+# Sign-off chain
+# The 1.0 mutants and coverage groups are left to the whole sign-off run, since
+# with the 2.2 ones CI would take longer than 30 minutes.
+ci_signoff_1_0:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci
+
+ci_early_1_0: ci_signoff_1_0 ci_layout_1_0
+	signoff run $(CONFIG) --early $(STITCH_DEF) --out $(BUILD)/signoff_early
+
+ci_signoff_1_1: ci_early_1_0
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_1_1
+
+ci_signoff_2_0: ci_signoff_1_1
+	signoff run $(V2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_2_0
+
+ci_signoff_2_1: ci_signoff_2_0
+	signoff run $(V21_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_ci_2_1
+
+ci_signoff_2_2: ci_signoff_2_1
 	signoff run $(V22_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff_ci_2_2
+
+ci_early_2_2: ci_signoff_2_2 ci_layout_2_2
+	signoff run $(V22_CONFIG) --early $(V22_STITCH_DEF) --out $(BUILD)/signoff_early_2_2
 
 # Everything from a clean checkout, then the whole sign-off of 1.0, 1.1, 2.0, 2.1 and 2.2
 # SIGNOFF_FLAGS can add --release or --record to every run.
