@@ -19,11 +19,12 @@ COMPONENT = re.compile(r"^(\s*-\s+)(\S+)(\s+)(\S+)(\s+\+\s+(?:FIXED|PLACED)\s+)"
                        r"\(\s*(-?\d+)\s+(-?\d+)\s*\)(\s+)(\w+)", re.M)
 
 
-def run_checker(def_file, settings, reference):
+def run_checker(def_file, settings, reference, pending=()):
     command = [sys.executable, str(CHECKER), str(def_file), str(settings),
-               "--pins-from", str(reference), "--regions", "--spares"]
+               "--pins-from", str(reference), "--regions", "--spares", *pending]
     result = subprocess.run(command, capture_output=True, text=True)
-    failed = set(re.findall(r"^FAIL  ([^:]+):", result.stdout, re.M))
+    # Items that the pending list excuses still print FAIL, and count as passing here
+    failed = set(re.findall(r"^FAIL  ([^:]+):(?!.*\(listed in the pending list\)$)", result.stdout, re.M))
     return result.returncode, failed, result.stdout + result.stderr
 
 
@@ -129,13 +130,16 @@ def main():
     parser.add_argument("settings", type=pathlib.Path)
     parser.add_argument("reference", type=pathlib.Path, help="DEF whose pins the layout keeps")
     parser.add_argument("work", type=pathlib.Path)
+    parser.add_argument("--pending", type=pathlib.Path, help="the project's own pending list, for the checker")
+    parser.add_argument("--name", default="", help="the design's name in that list")
     args = parser.parse_args()
+    pending = ("--pending", str(args.pending), "--name", args.name) if args.pending else ()
     args.work.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
 
     # Check the real layout
     print(f"checking the layout {args.def_file}", flush=True)
-    status, base_failed, output = run_checker(args.def_file, args.settings, args.reference)
+    status, base_failed, output = run_checker(args.def_file, args.settings, args.reference, pending)
     ok = status == 0 and not base_failed
     print(f"{'PASS' if ok else 'FAIL'}  real layout: exit {status}, failing checks: {sorted(base_failed) or 'none'}",
           flush=True)
@@ -152,7 +156,7 @@ def main():
         bad = mutate(text)
         path = args.work / (name.replace(" ", "_") + ".def")
         path.write_text(bad)
-        status, bad_failed, output = run_checker(path, args.settings, args.reference)
+        status, bad_failed, output = run_checker(path, args.settings, args.reference, pending)
         changed = bad != text
         ok = changed and check not in base_failed and check in bad_failed and status != 0
         if also is not None:

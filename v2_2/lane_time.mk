@@ -10,15 +10,19 @@ LANE_TIME_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 
 # Same options as the bench's own build, with the lane count on top
 LANE_TIME_FLAGS := --binary --timing -j 4 --top-module bistort_dqe_tb --timescale 1ns/1ps \
-	--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -GLANES=$(LANE_TIME_LANES)
+	--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style +define+BENCH_LANES=$(LANE_TIME_LANES)
 
 .PHONY: v2_2_lane_time v2_2_lane_time_bench
 
 v2_2_lane_time_bench: $(LANE_TIME_BIN)
 
+# The top's copy takes the lane count as its default, so the bench sets no parameter
 $(LANE_TIME_BIN): $(V22_RTL_LIST)
 	mkdir -p $(LANE_TIME_DIR)
-	verilator $(LANE_TIME_FLAGS) -Mdir $(LANE_TIME_DIR)/obj $(shell cat $(V22_RTL_LIST)) \
+	sed -e 's/parameter LANES = 2$$/parameter LANES = $(LANE_TIME_LANES)/' $(V22_SRC)/rtl/bistort_dqe.v > $(LANE_TIME_DIR)/bistort_dqe.v
+	grep -q "parameter LANES = $(LANE_TIME_LANES)$$" $(LANE_TIME_DIR)/bistort_dqe.v
+	verilator $(LANE_TIME_FLAGS) -Mdir $(LANE_TIME_DIR)/obj $(filter-out %/bistort_dqe.v,$(shell cat $(V22_RTL_LIST))) \
+	  $(LANE_TIME_DIR)/bistort_dqe.v \
 	  $(wildcard $(V22_SRC)/tests/models/*.v) -v $(LANE_TIME_CELLS) $(V22_SRC)/tests/tb/bistort_dqe_tb.sv \
 	  > $(LANE_TIME_DIR)/build.log 2>&1 || (tail -20 $(LANE_TIME_DIR)/build.log; exit 1)
 

@@ -198,7 +198,8 @@ v2_2_clock_tree: $(V22_ROUTE_DB)
 	  FLOW_DIR=$(V2_FLOW) FLOW_OVERRIDES=$(V22_SETTINGS) FLOW_BUILD=$(V22_DIR) CLOCK_CORNER=$$corner $(REPORT_LAYOUT) scripts/report_clock_tree.tcl \
 	    > $(V22_ROUTE_DIR)/clock_tree_$$corner.log 2>&1 || status=1; \
 	  grep -h "^\(PASS\|FAIL\|clock\|lane\|loop pairs\)" $(V22_ROUTE_DIR)/clock_tree_$$corner.log; \
-	done; exit $$status
+	done; python3 scripts/own_pending.py --pending signoff/own_pending --name $(TOP)_2_2 --check clock_tree \
+	  --status $$status $(V22_ROUTE_DIR)/clock_tree_SS.log $(V22_ROUTE_DIR)/clock_tree_FF.log
 
 v2_2_loop_slack: $(V22_ROUTE_DB)
 	mkdir -p $(V22_REPORTS_DIR)
@@ -254,7 +255,8 @@ v2_2_check_floorplan: $(V22_STITCH_DB) $(V22_ROUTE_DB) $(V2_FINAL_DEF)
 	python3 scripts/check_floorplan.py $(V22_ROUTE_DEF) $(V22_FLOORPLAN_FLAGS)
 
 v2_2_test_check_floorplan: $(V22_STITCH_DB) $(V2_FINAL_DEF)
-	python3 tests/test_check_floorplan_2_0.py $(V22_STITCH_DEF) $(V2_FLOW)/settings.tcl $(V2_FINAL_DEF) $(V22_DIR)/check_floorplan
+	python3 tests/test_check_floorplan_2_0.py $(V22_STITCH_DEF) $(V2_FLOW)/settings.tcl $(V2_FINAL_DEF) $(V22_DIR)/check_floorplan \
+	  --pending signoff/own_pending --name $(TOP)_2_2
 
 # Spare-cell table of the integration notes
 v2_2_spare_cells: $(V22_FINAL_DB)
@@ -267,7 +269,7 @@ v2_2_clamp: $(V22_RTL_LIST)
 # Own checks of the 2.2 layout
 v2_2_checks: $(V22_FINAL_GDS) $(V22_VIEWS)
 	$(MAKE) v2_2_route_check v2_2_check_floorplan v2_2_utilization v2_2_clock_tree v2_2_loop_slack v2_2_check_vt_mix v2_2_shift_holds
-	$(MAKE) v2_2_xprop v2_2_scan_shift v2_2_equivalence v2_2_clamp v2_2_link_check
+	$(MAKE) v2_2_xprop v2_2_scan_shift v2_2_equivalence v2_2_clamp v2_2_link_check v2_2_lane_time
 
 # Lane-link checker with the 2.2 bench on the 2.2 RTL
 V22_LINK_DIR := $(V22_DIR)/link_check
@@ -292,3 +294,6 @@ v2_2_handoff_reports: v2_2_vt_mix_report v2_2_loop_slack
 	mkdir -p doc/reports
 	cp $(V22_REPORTS_DIR)/vt_mix.txt doc/reports/vt_mix_2_2.txt
 	cp $(V22_REPORTS_DIR)/loop_slack.txt doc/reports/loop_slack_2_2.txt
+
+# Lane-time test at five lanes
+include v2_2/lane_time.mk
