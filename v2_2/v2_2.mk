@@ -279,7 +279,7 @@ V22_LINK_RUNS := test=backpressure test=workload
 .PHONY: v2_2_link_check
 v2_2_link_check: $(V22_RTL_LIST)
 	mkdir -p $(V22_LINK_DIR)
-	$(MAKE) -f tests/tb/Makefile build BUILD=$(abspath $(V22_LINK_DIR)) \
+	$(MAKE) -f tests/tb/Makefile build BUILD=$(abspath $(V22_LINK_DIR)) EXTRA_FLAGS=+define+LINK_LANE_FIELD \
 	  RTL="$(addprefix $(CURDIR)/,$(shell cat $(V22_RTL_LIST)))" \
 	  MODELS="$(wildcard $(CURDIR)/$(V22_SRC)/tests/models/*.v)" BENCH="$(V22_LINK_BENCH)" \
 	  > $(V22_LINK_DIR)/build.log 2>&1 || (tail -20 $(V22_LINK_DIR)/build.log; exit 1)

@@ -11,8 +11,9 @@ KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 RTL := $(addprefix $(ROOT)/,$(shell cat $(ROOT)/rtl/files.f))
 SHELL_RTL := $(ROOT)/build/tb_shell/bistort_dqe.v
 
+EXTRA_FLAGS ?=
 VERILATOR_FLAGS := --binary --timing -j $(JOBS) --top-module bistort_dqe_tb --timescale 1ns/1ps \
-	--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style
+	--x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style $(EXTRA_FLAGS)
 
 .PHONY: build shell run clean
 

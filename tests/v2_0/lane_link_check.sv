@@ -238,6 +238,11 @@ module lane_link_check #(
           $error("LINK CHECK: the merge passed on summary %h that lane %0d never handed over", sum_data, lane);
         end else begin
           expected_summary = summary_inside[lane].pop_front();
+`ifdef LINK_LANE_FIELD
+          // Expect the coding lane in bits 60:58, as the merge writes it from release 2.1
+          for (int field = 0; field < 3; field++)
+            expected_summary[58 + field] = (field < $clog2(LANES)) ? lane[field] : 1'b0;
+`endif
           if (sum_data !== expected_summary)
             $error("LINK CHECK: lane %0d summary lost or doubled in the merge: it passed on %h where %h was next",
                    lane, sum_data, expected_summary);
