@@ -511,6 +511,70 @@ v2_1_handoff_reports`` from a clean checkout:
 The loop slack of 2.1 is within 0.5 ps of 2.0's on all 32 loop paths, and the Vt mix
 holds the same cells as 2.0's (20.3% SLVT).
 
+Release 2.2
+-----------
+
+Release 2.2 is the 2.1 function with two faults mended (Bistort-DQE interface,
+sections Register port and Resets, and the block plan, section Change 2.2). After a
+register-port reset, an access that was acknowledged before it and whose
+``reg_req`` is still high no longer answers the next access, and every 32x32 block
+meets its lane time at every lane count. ID reads version 0x04. The block is
+synthesized again and laid out anew on the 2.0 floorplan, built by ``make
+v2_2_finish v2_2_views`` into ``build/v2_2``. The committed 2.2 views are
+``views/bistort_dqe_2_2.lef``, ``views/bistort_dqe_2_2_SS.lib`` and
+``views/bistort_dqe_2_2_FF.lib``.
+
+What stays as in 2.1:
+
+* Ports, pin shapes, pin order and layers, the outline and the notch. Sign-off's
+  frozen group compares the 2.2 final DEF with the 2.1 one on ports, pins, pin
+  order and outline, and the floorplan check compares every pin shape with 2.0's.
+  The pin table holds for 2.2 as well.
+* The supply pins, clocks, resets, modes and scan ports, the register map, the
+  summary layout and the port budgets of 2.0 and 2.1.
+
+What changes for the chip:
+
+* Every mask, since the layout is new. Each lane holds 3,840 more flops (the
+  next-rate flops), so the chains hold 1,569 and 1,570 flops, and the core is
+  fuller (73.0% of the L after routing, against 67.5% in 2.0 and 2.1).
+* The timing models. The new clock tree has an insertion of 219.5 to 284.9 ps at
+  SS and 143.7 to 188.5 ps at FF. Read the 2.2 views for chip timing.
+* Software reads version 0x04. A requester may keep ``reg_req`` high after
+  ``reg_ack`` for as long as it likes, also across a register-port reset.
+* The spare cells are those of a new layout, 749 in 107 clusters as in 2.0, none in
+  use. ``doc/spare_cells_2_2.rst`` lists them (``make v2_2_spare_cells``).
+
+The 2.2 hand-off views are built from the 2.2 layout by ``make v2_2_finish v2_2_views
+v2_2_handoff_reports`` from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout (GDS, with the cells' layouts)
+     - ``build/v2_2/final/bistort_dqe.gds``
+   * - Placed and routed DEF
+     - ``build/v2_2/final/9_final.def``
+   * - Abstract (LEF)
+     - ``build/v2_2/views/bistort_dqe.lef``, committed as ``views/bistort_dqe_2_2.lef``
+   * - Timing at SS (0.63 V, 100 C)
+     - ``build/v2_2/views/bistort_dqe_SS.lib``, committed as ``views/bistort_dqe_2_2_SS.lib``
+   * - Timing at FF (0.77 V, 0 C)
+     - ``build/v2_2/views/bistort_dqe_FF.lib``, committed as ``views/bistort_dqe_2_2_FF.lib``
+   * - Netlist without fillers
+     - ``build/v2_2/views/bistort_dqe.v``
+   * - Parasitics
+     - ``build/v2_2/views/bistort_dqe.spef``
+   * - Constraints, ``func`` and ``shift``
+     - ``build/v2_2/views/bistort_dqe_func.sdc``, ``build/v2_2/views/bistort_dqe_shift.sdc``
+   * - Vt mix and ACS loop slack
+     - ``doc/reports/vt_mix_2_2.txt``, ``doc/reports/loop_slack_2_2.txt``
+
+The views' first line names the 2.0 script that writes them, since 2.2 is laid out
+by the 2.0 scripts. SLVT is 18.5% of 141,551 cells, against 32%.
+
 Reports
 -------
 

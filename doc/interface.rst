@@ -2,16 +2,19 @@ Bistort-DQE interface
 =====================
 
 This document specifies what is seen at the ports and registers of ``bistort_dqe``
-in releases 1.0, 1.1, 2.0 and 2.1. It is complete enough to verify the block from.
+in releases 1.0, 1.1, 2.0, 2.1 and 2.2. It is complete enough to verify the block from.
 The function that turns coefficients into levels is defined in the Bistort-DQE block
 plan.
 
 Release 1.1 lets you turn individual lanes off for dispatch and shows which lanes still
 hold blocks. Release 2.0 is the 1.1 function at 1.2 GHz. Release 2.1 adds a flag for
-dropped stray beats and reports in each summary the lane that coded the block. Ports
-are the same in every release, and the registers and the summary differ only as
-listed in Register port. Text that names no release applies to all of them, and text
-that names 1.1 applies to 2.0 and 2.1 too.
+dropped stray beats and reports in each summary the lane that coded the block.
+Release 2.2 is the 2.1 function with two faults mended: an access repeated after a
+register-port reset no longer answers the next access, and a 32x32 block meets its
+lane time at every lane count. Ports are the same in every release, and the
+registers and the summary differ only as listed in Register port. Text that names no
+release applies to all of them, text that names 1.1 applies to 2.0, 2.1 and 2.2 too,
+and text that names 2.1 applies to 2.2 too.
 
 Ports
 -----
@@ -248,7 +251,9 @@ Register port
 The register port uses a four-phase handshake on ``reg_clk``. The requester raises
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and holds them until
 ``reg_ack`` is high. It then lowers ``reg_req``, and the block lowers ``reg_ack``. The
-requester raises the next ``reg_req`` only after it has seen ``reg_ack`` low. ``reg_rdata``
+requester raises the next ``reg_req`` only after it has seen ``reg_ack`` low. In 2.2
+``reg_ack`` rises only while ``reg_req`` is high, and only for the access that the
+request asked for. ``reg_rdata``
 is valid while ``reg_ack`` is high after a read. An access takes about four
 ``reg_clk`` cycles plus the core access, which can wait as described below.
 
@@ -268,7 +273,7 @@ four ``reg_clk`` cycles after the core performs the access.
    * - 0x000
      - ID
      - RO
-     - 0xD9E0_0n01 (1.0), 0xD9E0_0n02 (1.1, 2.0), 0xD9E0_0n03 (2.1)
+     - 0xD9E0_0n01 (1.0), 0xD9E0_0n02 (1.1, 2.0), 0xD9E0_0n03 (2.1), 0xD9E0_0n04 (2.2)
      - [31:16] 0xD9E0, [11:8] LANES (n), [7:0] version
    * - 0x001
      - CONTROL
@@ -363,12 +368,12 @@ defined in the plan (Rates).
      - Bits
      - Release 1.0
      - Release 1.1 and 2.0
-     - Release 2.1
+     - Release 2.1 and 2.2
    * - ID
      - 7:0
      - Version 0x01
      - Version 0x02
-     - Version 0x03
+     - Version 0x03 (2.1), 0x04 (2.2)
    * - CONTROL
      - 8+l, l < LANES
      - Read 0, writes ignored
@@ -390,8 +395,8 @@ defined in the plan (Rates).
      - Zero
      - ``lane``
 
-At LANES = 2, ID reads 0xD9E0_0201 in 1.0, 0xD9E0_0202 in 1.1 and 2.0 and
-0xD9E0_0203 in 2.1, ``lane_off`` is CONTROL[9:8], ``lane_busy`` is STATUS[17:16] and
+At LANES = 2, ID reads 0xD9E0_0201 in 1.0, 0xD9E0_0202 in 1.1 and 2.0,
+0xD9E0_0203 in 2.1 and 0xD9E0_0204 in 2.2, ``lane_off`` is CONTROL[9:8], ``lane_busy`` is STATUS[17:16] and
 ``lane`` is summary bit 58, with bits 60:59 zero. Software written for 1.0 that sets
 CONTROL bits other than ``hold`` turns lanes off in 1.1. Software that writes STATUS
 with bit 2 set clears ``stray`` in 2.1.
@@ -492,7 +497,7 @@ at the register port's handshake.
      - ``coef_ready``, ``lvl_valid`` and ``sum_valid`` are low from the second ``clk`` edge after ``rst_n`` falls until the second edge after it rises. Every block in flight is lost: nothing more of it is sent, and a block whose header or coefficients were being sent must be sent again whole, header first. Registers and counters return to their reset values. Rate tables keep their contents. A register access not yet acknowledged gets ``reg_ack`` only after the reset, and is performed then (a second time if the reset cut it off after it was performed). An acknowledged access is unaffected
    * - ``reg_rst_n`` alone
      - 4 ``reg_clk`` cycles
-     - ``reg_ack`` is low from the second ``reg_clk`` edge after ``reg_rst_n`` falls, and ``reg_req`` is ignored until the second edge after it rises. An access cut off by the reset is performed after it if ``reg_req`` is still high, so it can be performed twice (a write leaves the same result, except that a second STATUS clear in 2.1 also clears a drop that came in between). A requester that lowered ``reg_req`` during the reset must repeat an access whose ``reg_ack`` it did not see. The core keeps running
+     - ``reg_ack`` is low from the second ``reg_clk`` edge after ``reg_rst_n`` falls, and ``reg_req`` is ignored until the second edge after it rises. An access cut off by the reset is performed after it if ``reg_req`` is still high, so it can be performed twice (a write leaves the same result, except that a second STATUS clear in 2.1 also clears a drop that came in between). This includes an access whose ``reg_ack`` rose before the reset and whose ``reg_req`` is still high when the reset ends. In 2.2 such an access is performed, and if ``reg_req`` falls before the core has performed it, it gets no ``reg_ack``. A request raised after that waits until the repeated access has been performed and its acknowledge has crossed back, at most one access time more, and is then performed and acknowledged for itself. In 2.1 and earlier the repeated access's ``reg_ack`` answers the next request, whose write is then lost and whose read returns the repeated access's data, so with those releases a requester that has seen ``reg_ack`` must lower ``reg_req`` before a register-port reset can end. A requester that lowered ``reg_req`` during the reset must repeat an access whose ``reg_ack`` it did not see. The core keeps running
    * - Both
      - Both lengths
      - Each as above. An access is never acknowledged until both resets have ended

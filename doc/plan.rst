@@ -404,8 +404,12 @@ Lane operation and throughput
 A lane runs a block's forward pass, then its traceback, then the next block's
 forward pass. The survivor memory is single-port and the traceback reads it from
 word 0 upward while a new forward pass would write it from the top down, so the two
-never overlap. The rate flops of the next block are loaded while the traceback runs.
-The coefficient buffer of a finished forward pass is free for dispatch at once.
+never overlap. From release 2.2 each lane also has next-rate flops: the rate loader
+fills them for the next block as soon as its header is accepted, and they are copied
+into the rate flops in one cycle once the forward pass before it has ended. In 1.0 to
+2.1 the rate flops of the next block are loaded only after that pass has ended, so the
+load is hidden only behind a long traceback. The coefficient buffer of a finished
+forward pass is free for dispatch at once.
 
 .. list-table::
    :header-rows: 1
@@ -432,6 +436,17 @@ waiting to leave.
 
 Dispatch writes 64 bits a cycle, so a 32x32 block takes 256 cycles to arrive and
 four lanes use about 1,024 of every 1,310 input cycles.
+
+One rate loader serves every lane, one load at a time, and a load takes about 34
+cycles (30 table reads and the read, scale and write pipeline). Blocks of any size
+are therefore taken at most one every 34 cycles, whatever the lane count, and the
+specification's 1,400 cycles hold only for 32x32 blocks. In 2.2 a 32x32 block's load
+is asked for once its header has been accepted and the block before it on the lane
+has its rates, and it waits behind at most the load in progress and the loads of
+other 32x32 blocks (section Change 2.2), so its own 256-cycle arrival covers it. In
+2.1 and earlier the load of a block that follows a small one starts only when that
+block's pass ends and waits behind the loads of the other lanes, so at four and five
+lanes such a 32x32 block can take more than 1,400 cycles.
 
 The loop
 --------
@@ -933,3 +948,46 @@ hold term, because its clock gate already has the enable that the field must loa
 under, the forced gate included. The spare flop used for ``stray`` stays on its scan
 chain, so the chains keep 1,332 flops each, and its clock and scan enable are those
 that 2.0 gave it.
+
+Change 2.2
+----------
+
+Release 2.2 mends two faults of 2.1 and is laid out anew on the 2.0 floorplan, as a
+drop-in for 2.1 with its outline, pins, pin order, supply, register map and summary
+layout. ID reads version 0x04. The RTL change is a patch (``v2_2/rtl.patch``) applied
+after the 2.1 patch to a copy in the build folder (``make v2_2_source``), and the
+2.0 flow scripts lay it out in ``build/v2_2`` with the few settings of
+``v2_2/flow/settings.tcl`` on top of 2.0's.
+
+Register port
+~~~~~~~~~~~~~
+
+A register-port reset clears the port's state, so an access that was acknowledged
+just before the reset, and whose ``reg_req`` is still high after it, is started and
+performed again. In 2.1 its acknowledge returned after the requester had lowered
+``reg_req`` and was taken as the acknowledge of the next request, whose write was
+then lost and whose read returned the repeated access's data. In 2.2 the port
+remembers that ``reg_req`` fell while an access was crossing (``dropped``, cleared
+when the next access starts) and then withholds ``reg_ack`` for it. The next request
+waits until the repeated access has been performed and the core's acknowledge has
+fallen, and is then started and acknowledged for itself. ``reg_ack`` is also set only
+while ``reg_req`` is high. The interface document (section Resets) gives what you see
+at the ports.
+
+Rates of the next block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane gets 30 words of next-rate flops (64 bits each) beside its rate flops,
+each word on a clock gate of its own that opens on the loader's write. A lane asks
+for the rates of the block that will run after the current one as soon as that
+block's header is accepted (``rate_req`` with the class and lambda of that block's
+header). When the forward pass in progress has ended, the next-rate flops are copied
+into the rate flops in one cycle (``rate_copy``), and the next pass can start. The
+rate flops are still read only by the per-class precompute, so the loops see no new
+logic, and only the copy's one cycle is added to a lane's hand-off.
+
+The loader serves requests for 32x32 blocks first, in round-robin order among them,
+and the rest in round-robin order when none is waiting. A 32x32 block's load
+therefore waits behind at most the load in progress and the loads of other 32x32
+blocks, which arrive at most one every 256 cycles. The rate-table access rule is
+unchanged: a RATE access waits while an accepted block awaits its load.

@@ -56,3 +56,13 @@ record_2_1,5e3da73,signoff run --record of nine groups,16.8,,6.2,0,0,108477,1935
 release_2_1_first,6c6f0c4,signoff run --release (stopped),,,,,,,,"design group failed: 14 bench runs against sign-off's twelve; stopped after 30 minutes (runs/release_2_1.rst)."
 release_2_1,ca5ba85,signoff run --release -j 3,16.8,,6.2,0,0,108477,19359,"SIGNOFF PASS bistort_dqe_2_1: 32 passed; frozen 6 of 6, record 16 of 16, faults 4 of 4; 116 minutes, at most 41.2 GB in use in one-minute samples (runs/release_2_1.rst)."
 ci_2_1,2b8e339,.ci/run from a fresh clone with an empty environment,10.9,0.0,7.1,0,0,,,"make ci with the 2.1 groups, the 2.0 fill and the 2.1 ECO stage: passed, 19.0 minutes; 2.1 final DEF byte-equal to the release build's."
+v2_2_place_regions,,placement (stopped),,,,,,,,"2.2 regions at 2.0's 65% density did not fit: the shared corner had 1,427 um2 for its 2,589; the region density is 70% in 2.2 (runs/v2_2_layout.rst)."
+v2_2_route_first,ff879d0,detailed route,10.5,0.0,7.3,0,0,144143,28362,"First 2.2 layout: clk spread 69.3 ps at SS against 60, one spare flop resized by repair, utilization 68.3% placed and 72.1% routed."
+v2_2_signoff_slack_first,ff879d0,sign-off slack and electrical,15.9,,7.0,,,,,"All 36 slack and 13 electrical items passed on the first 2.2 layout."
+v2_2_tree_trials,,detailed route,22.0,,7.4,0,,,,"Tree bounds on the first netlist in build folders of their own: 5 and 10 ps gave a clk spread of 69.1 ps, 12 and 15 ps 57.0 ps with setup +8.4 and hold +5.4 ps."
+v2_2_route_priority,,detailed route,22.2,0.0,0.5,0,0,144687,28543,"Netlist with the 32x32 loader priority, working tree before f15c484: clk spread 72.7 ps at a bound of 12 ps, and the same tree at 8 ps."
+v2_2_signoff_slack_priority,,sign-off slack and electrical,26.0,,0.3,,,,,"Hold +0.3 ps on the write data of lane 1's first coefficient buffer, whose clock buffer stood 36.5 um from its leaf."
+v2_2_route_sram_leaf,,detailed route,10.2,0.0,0.2,0,0,145534,28588,"SRAM clock buffers beside their leaf buffers: clk spread 65.4 ps; hold +8.3 ps after global route and +0.2 ps after detailed routing."
+v2_2_route_hold14,,hold repair after routing,11.4,0.0,8.2,0,0,153385,29217,"Hold margin 14 ps before the tree and 8 ps after routing: about 6,000 more hold buffers before routing and 2,209 cells added after it; not kept."
+v2_2_route_final,f15c484,hold repair after routing,10.2,0.0,6.6,0,0,147086,28706,"Margin 8 ps before the tree and 5 ps after routing: 1,552 hold buffers added and 136 cells resized after routing, 0 DRC, 0 antenna; clk spread 65.4 ps."
+v2_2_signoff_slack_final,f15c484,sign-off slack and electrical,16.2,,5.2,,,,,"All 36 slack and 13 electrical items passed on the kept 2.2 layout."
