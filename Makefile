@@ -301,11 +301,13 @@ SIGNOFF_FLAGS ?=
 # with the default parallelism and with four cores (four compilers of the gate-level
 # bench at 8 GB each beside the run's own 20 GB), so it takes three (the release run of 82faa73 used at most 36 GB in one-minute samples).
 # V2_SIGNOFF_FLAGS adds flags to the 2.0 run alone (--record for its first record),
-# V21_SIGNOFF_FLAGS and V22_SIGNOFF_FLAGS to the 2.1 and 2.2 runs, which take as many jobs as 2.0's.
+# V21_SIGNOFF_FLAGS and V22_SIGNOFF_FLAGS to the 2.1 and 2.2 runs. 2.1 takes as many jobs as 2.0.
 V2_SIGNOFF_JOBS ?= 3
 V2_SIGNOFF_FLAGS ?=
 V21_SIGNOFF_FLAGS ?=
 V22_SIGNOFF_FLAGS ?=
+# 2.2 holds 147,000 placed cells, so its run takes two jobs.
+V22_SIGNOFF_JOBS ?= 2
 
 # The five sign-off runs take about seven hours one after another, so each level's
 # layout and checks run beside the sign-off of the level before. A level's build
@@ -359,7 +361,7 @@ signoff_prep_2_2:
 	$(MAKE) -j 1 v2_2_finish v2_2_views
 
 signoff_run_2_2:
-	signoff run $(V22_CONFIG) $(SIGNOFF_FLAGS) $(V22_SIGNOFF_FLAGS) -j $(V2_SIGNOFF_JOBS) --out $(BUILD)/signoff_2_2
+	signoff run $(V22_CONFIG) $(SIGNOFF_FLAGS) $(V22_SIGNOFF_FLAGS) -j $(V22_SIGNOFF_JOBS) --out $(BUILD)/signoff_2_2
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(SCAN_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR) \

@@ -66,3 +66,5 @@ v2_2_route_sram_leaf,,detailed route,10.2,0.0,0.2,0,0,145534,28588,"SRAM clock b
 v2_2_route_hold14,,hold repair after routing,11.4,0.0,8.2,0,0,153385,29217,"Hold margin 14 ps before the tree and 8 ps after routing: about 6,000 more hold buffers before routing and 2,209 cells added after it; not kept."
 v2_2_route_final,f15c484,hold repair after routing,10.2,0.0,6.6,0,0,147086,28706,"Margin 8 ps before the tree and 5 ps after routing: 1,552 hold buffers added and 136 cells resized after routing, 0 DRC, 0 antenna; clk spread 65.4 ps."
 v2_2_signoff_slack_final,f15c484,sign-off slack and electrical,16.2,,5.2,,,,,"All 36 slack and 13 electrical items passed on the kept 2.2 layout."
+record_2_2,f54106e,"signoff run --record of nine groups, -j 2",16.2,,5.2,0,0,116341,21523,"Size, placement, parasitics, slack, power, routing, bench, exceptions and constrained passed; 14 figures written to runs/signoff.csv; power 78.03 mW; 69 minutes."
+ci_2_2,5a7e940,.ci/run from a fresh clone with an empty environment,,,,,,,,"make ci with the 2.2 lock, design, bench, mutants and coverage groups, the 2.2 flow with its route check, floorplan check and its test, and the 2.2 early sign-off: passed, 24.2 minutes."

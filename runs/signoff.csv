@@ -55,3 +55,17 @@ bistort_dqe_2_1,setup_slack_ns,0.01676
 bistort_dqe_2_1,synth_cells,108477
 bistort_dqe_2_1,timed_endpoints,86940
 bistort_dqe_2_1,wire_length_um,832365
+bistort_dqe_2_2,bench_lane_block_cycles,1189
+bistort_dqe_2_2,cell_area_um2,21522.6
+bistort_dqe_2_2,core_area_um2,52806.7
+bistort_dqe_2_2,die_area_um2,53804
+bistort_dqe_2_2,excepted_endpoints,206
+bistort_dqe_2_2,exceptions,8
+bistort_dqe_2_2,hold_slack_ns,0.005162
+bistort_dqe_2_2,max_delays_ns,0.833
+bistort_dqe_2_2,period_ns,0.833
+bistort_dqe_2_2,power_mw,78.0344
+bistort_dqe_2_2,setup_slack_ns,0.01615
+bistort_dqe_2_2,synth_cells,116341
+bistort_dqe_2_2,timed_endpoints,102258
+bistort_dqe_2_2,wire_length_um,928941

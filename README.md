@@ -12,7 +12,10 @@ lanes off for dispatch and show which lanes still hold blocks, as a functional E
 on the 1.0 layout. Release 2.0 is the 1.2 GHz speed grade of 1.1 (833 ps at SS), laid
 out anew as a drop-in on the 1.1 outline and pins. Release 2.1 adds a flag for
 dropped stray beats and the coding lane in each summary, as a metal-only ECO on the
-2.0 layout with its spare cells.
+2.0 layout with its spare cells. Release 2.2 mends two faults of 2.1 (an access
+repeated after a register-port reset answered the next access, and at four and five
+lanes a 32x32 block could take more than 1,400 cycles), and is laid out anew on the
+2.0 floorplan as a drop-in for 2.1.
 
 ![Placement by unit](doc/layout.png)
 
@@ -78,7 +81,7 @@ names another source.
 | Hold at FF and SS, 8 ps uncertainty | +4.5 ps (FF), +14.9 ps (SS) | met |
 | Scan shift at 100 MHz, setup and hold, both clocks in phase | +4.88 ns setup (SS); chain 0's lockup step +4.90 ns hold (FF) | met |
 | ACS loop in one cycle, no exception | +65.6 ps ACS, +43.5 ps template-to-rate at SS (`make loop_slack`) | met |
-| Lane cycles a 32x32 block, at most 1,400 | 1,190, the mean over the workload run (`FIGURE lane_block_cycles`) | met |
+| Lane cycles a 32x32 block, at most 1,400 | 1,190, the mean over the workload run (`FIGURE lane_block_cycles`); worst block 1,352 at two lanes in the 2.2 bench's lane-time test run on the 2.1 RTL, whose lanes are those of 1.0 (`runs/faults_2_2.rst`) | met |
 | Static IR drop, at most 3% per rail | 1.80% VDD, 1.80% VSS (12.6 mV each) | met |
 | Router DRC | 0 | met |
 | DRC and LVS decks | passed (no class beyond a stock block's) | met |
@@ -339,7 +342,7 @@ with frozen applying and passing (0 changes in base layers, clock tree, ports, p
 pin order and outline against the 2.0 final DEF; 0 cells added, removed, resized or
 moved, 38 nets rerouted), the record 16 of 16 and the faults group 4 of 4. The run
 was made on a build of 1.1, 2.0 and 2.1 that `make` had made from the committed
-files. The four-level `make signoff` from a fresh clone has not been run for 2.1
+files. The five-level `make signoff` from a fresh clone has not been run
 (Known limits). The first release run, of commit 6c6f0c4, failed its design group on
 fourteen bench runs against sign-off's twelve and was stopped; the 2.1 checks then
 moved into two 1.1 runs.
@@ -367,20 +370,74 @@ The timing, power and area figures come from the 2.1 recording run of commit
 new-path, loop, port-register, scan and mask rows come from `make v2_1_checks` on
 the same layout (final DEF SHA-256 `b5f9916c...`).
 
+## Release 2.2
+
+Release 2.2 is the 2.1 function with two faults mended, ID version 0x04, synthesized
+again and laid out anew by the 2.0 flow scripts as a drop-in for 2.1 (same ports,
+pins, pin order, outline, supply and register map). No ECO was made for it. The RTL
+and testbench changes are patches applied after the 2.1 patches (`v2_2/rtl.patch`,
+`v2_2/tb.patch`, `v2_2/xprop.patch`), and `v2_2/flow/settings.tcl` holds the few
+layout settings that differ from 2.0's. The plan's section Change 2.2 gives the
+logic, the interface's sections Register port and Resets what you see at the
+ports, `runs/faults_2_2.rst` the tests of both faults before and after the mend, and
+`runs/v2_2_layout.rst` the layout runs.
+
+* Register port: a request that falls while its access crosses (an access repeated
+  after a register-port reset, which its requester may have seen acknowledged) gets
+  no `reg_ack`, and the next request waits until the repeated access has been
+  performed and is then acknowledged for itself.
+* Lane time: each lane has next-rate flops that the rate loader fills as soon as
+  the next block's header is accepted, copied into the rate flops in one cycle when
+  the pass before it ends, and the loader serves 32x32 blocks first. A 32x32 block's
+  load is then hidden behind its own 256-cycle arrival at every lane count.
+
+![Release 2.2 placement by unit](doc/layout_2_2.png)
+
+The picture (`make v2_2_picture`) shows the 2.2 placement by unit on the 2.0
+floorplan: each lane beside its own memories, the shared units and the rate tables
+in the south-west corner of the elbow.
+
+| Target (specification) | Release 2.2 | Release 2.1 | Status |
+|---|---|---|---|
+| Core clock 833 ps at SS with OCV, setup | +16.2 ps (func, SS) | +16.8 ps | met |
+| Hold at FF and SS | +5.2 ps | +6.2 ps | met |
+| ACS loop in one cycle, no exception | +84.3 ps ACS, +39.5 ps template-to-rate at SS, no exception on a loop path (`make v2_2_loop_slack`, `doc/reports/loop_slack_2_2.txt`) | +85.9, +45.4 ps | met |
+| Lane cycles a 32x32 block, at most 1,400 | 1,189, the mean over the workload run; worst block 1,316 at two, four and five lanes in the lane-time test (`make v2_2_lane_time`, three seeds of 12 mixes at five lanes) | 1,190; worst 1,424 to 1,452 at five lanes | met |
+| A request held through a register-port reset | 0 of 80 cases answered wrongly (`+test=reset_reg`) | 27 of 80 | met |
+| Drop-in: ports, pins, pin order, outline | the floorplan check's pins against 2.0's (382 of 382 kept); sign-off's frozen group against the 2.1 final DEF | | met |
+| 16 balanced scan chains | 16 chains of 1,569 and 1,570 flops, shift simulation passes | 1,332 | met |
+| SLVT at most 32% of cells | 18.5% of 141,551 cells | 20.3% | met |
+| Equivalence of the final netlist | `make v2_2_equivalence`: equivalent to the 2.2 RTL | | met |
+| Starting utilization 62% of the L (fixed outline) | 66.6% at the start of placement, 73.0% routed | 62.5%, 67.5% | not met, listed |
+| Global spread of `clk` at SS, at most 60 ps (plan) | 65.4 ps; loops' local skew at most 7.8 ps (limit 10), port registers within 27.2 ps (limit 30) | 57.0 ps | not met, listed |
+
+The setup and hold rows come from sign-off's `slack` group on the kept layout
+(final DEF SHA-256 `453900b5...`), and the other rows from `make v2_2_checks` on the
+same layout. The two open rows are the project's own targets, listed in
+`signoff/own_pending`: the 3,840 next-rate flops do not fit the outline that was
+fixed at RTL freeze within 62% and 6 points, and the larger tree spreads further.
+The 2.2 checks print them as FAIL and pass otherwise.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutants and coverage groups,
-the flow through detailed routing with its checks, the floorplan check, the early
-sign-off on the placed design, the project's own checks (`make own_checks`), the
-1.1 configuration's lock, design and bench groups, the 1.1 ECO stage with its
-route check, the 2.0 configuration's lock, design and bench groups with the 2.0
-flow through detailed routing and its route check, and the 2.1 configuration's
-lock, design and bench groups with the 2.0 fill and the 2.1 ECO stage and its route
-check.
+It synthesizes every level, then runs the layouts and their checks beside the
+sign-off groups, one sign-off run at a time. For 1.0 it runs the lock, design and
+bench groups, the flow through detailed routing with its route check, the floorplan
+and chain check on the stitched and the routed DEF, the early sign-off on the
+stitched DEF and the project's own checks (`make own_checks`). For 1.1, 2.0 and 2.1
+it runs the lock, design and bench groups and each layout stage (the 1.1 ECO, the
+2.0 flow through detailed routing, the 2.0 fill and the 2.1 ECO) with its route
+check. For 2.2, the newest level, it runs the lock, design, bench, mutants and
+coverage groups, the flow through the hold repair after routing with its route
+check, the floorplan and chain check on the stitched and the routed DEF with the
+2.0 rules and its test, and the early sign-off on the stitched DEF. The 1.0 mutants
+and coverage groups are left to the whole sign-off run, since with the 2.2 ones CI
+would take longer than its 30 minutes. A fresh clone of commit 5a7e940 with an empty
+environment ran `.ci/run` in 24.2 minutes (1,454 s, exit 0).
 
 | Target | What it does |
 |---|---|
@@ -391,7 +448,7 @@ check.
 | `make clock_tree`, `make loop_slack`, `make shift_holds` | Skew against the plan's budgets, ACS loop slack by lane and state at SS and FF, proof of the shift-mode hold exceptions |
 | `make vt_mix_report`, `make clock_gating_report` | Vt mix by unit, clock gating by unit and the workload's power split (after a sign-off run, whose activity it reads), in `build/reports/` |
 | `make picture`, `make pin_table` | The layout pictures and the integration notes' pin table, from the final DEF |
-| `make signoff` | Everything from a clean checkout, then the whole sign-off of 1.0, 1.1, 2.0 and 2.1, each after its own checks, with each level's layout and checks beside the sign-off of the level before (`SIGNOFF_FLAGS=--release` for the release bars) |
+| `make signoff` | Everything from a clean checkout, then the whole sign-off of 1.0, 1.1, 2.0, 2.1 and 2.2, each after its own checks, with each level's layout and checks beside the sign-off of the level before (`SIGNOFF_FLAGS=--release` for the release bars) |
 | `make eco`, `make eco_route` | The 1.1 patched copy, its reference synthesis, the ECO stage, fill, GDS and views in `build/eco` |
 | `make eco_checks`, `make eco_scan_shift` | The project's checks on the ECO layout, the loop slack compared with 1.0's |
 | `make eco_release_views`, `make eco_compare_views`, `make eco_picture` | The committed 1.1 views, the 1.1 port timing and pin table against 1.0's, the ECO picture |
@@ -401,7 +458,10 @@ check.
 | `make v2_1_eco`, `make v2_1_finish`, `make v2_1_views`, `make v2_1_release_views` | The 2.1 patched copy, its reference synthesis, the metal-only ECO on the 2.0 final database, GDS and hand-off views in `build/v2_1`, and the committed 2.1 views |
 | `make v2_1_checks` | The project's checks on the 2.1 layout: route, floorplan and chain with the spares in use, clock tree, loop slack against 2.0's, setup and hold through every touched net against 2.0, Vt mix, shift holds, four-state reset on RTL and netlist, scan shift, equivalence with the 2.1 RTL, the mask list and its test |
 | `make v2_1_handoff_reports`, `make v2_1_spare_cells`, `make v2_1_picture` | The 2.1 Vt mix, loop slack and mask reports, the spare-cell table with the cells in use and the ECO picture, into `doc/` |
-| `make -f tests/tb/Makefile run` | The 1.0 top-level testbench, all eleven runs in Verilator (1.1 has twelve, in `eco/design.json`, and 2.1 fourteen, in `v2_1/design.json`) |
+| `make v2_2_finish`, `make v2_2_views`, `make v2_2_release_views` | The 2.2 patched copy, synthesis, layout with the hold repair after routing, GDS and hand-off views in `build/v2_2`, and the committed 2.2 views |
+| `make v2_2_checks` | The project's checks on the 2.2 layout: route, floorplan and chain with the 2.0 rules and the pins of 2.0, utilization, clock tree, loop slack, Vt mix, shift holds, four-state reset on RTL and netlist, scan shift, equivalence, clamp constant, lane-link checker, and the lane-time test at five lanes (`make v2_2_lane_time`) |
+| `make v2_2_handoff_reports`, `make v2_2_spare_cells`, `make v2_2_picture` | The 2.2 Vt mix and loop slack reports, the spare-cell table and the picture by unit, into `doc/` |
+| `make -f tests/tb/Makefile run` | The 1.0 top-level testbench, all eleven runs in Verilator (1.1, 2.0, 2.1 and 2.2 have twelve, in their `design.json`) |
 | `tests/unit/run_lane.sh`, `tests/unit/run_traceback.sh` | The lane's and the traceback's unit benches |
 | `python3 model/test_model.py`, `python3 model/bounds.py` | Reference model checks and the compare-window bounds |
 
@@ -423,11 +483,12 @@ and KLayout are used as installed. `build/` can be a link to a folder elsewhere.
 | `eco/` | The 1.1 RTL and testbench patches and the 1.1 design description |
 | `v2_0/` | Release 2.0: design description, constraints of both modes, flow settings and stage scripts, make rules |
 | `v2_1/` | Release 2.1: RTL, testbench and four-state bench patches, design description, spare table, ECO stage, make rules |
+| `v2_2/` | Release 2.2: RTL, testbench and four-state bench patches, design description, flow settings over 2.0's, the hold repair after routing, make rules with the lane-time test |
 | `model/` | Bit-exact reference model and case generator |
 | `tests/` | Testbench, unit benches, generated cases, SRAM overwrite models, reset, scan and floorplan checks, planted faults (`tests/faults/`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `scripts/`, `Makefile` | Layout scripts by stage and the project's checks |
-| `signoff/` | Sign-off configurations of 1.0, 1.1, 2.0 and 2.1, locked limits, modes, planted faults |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, 2.0, 2.1 and 2.2, locked limits, modes, planted faults, and the project's own open items (`signoff/own_pending`) |
 | `runs/` | Table of runs and a record of each run that decided something |
 
 ## Known limits
@@ -466,12 +527,34 @@ and KLayout are used as installed. `build/` can be a link to a folder elsewhere.
 - In 2.0 mutant 94 survives as in 1.1 (19 of 20 caught), and sign-off's `rtl`
   comparison rests 5,739 of 64,637 compare points on 20,000 random cycles;
   `make v2_equivalence` proves the final netlist equal to the RTL.
-- The four-level `make signoff` (1.0, 1.1, 2.0 and 2.1 from a clean checkout, with
-  each level's layout and checks beside the sign-off of the level before) has not
-  been run yet, so its time, its peak memory and the overlapped steps are
-  unmeasured (about 5.3 hours of sign-off runs one after another, from the runs of
-  each level). 2.1 was signed off by its own release run on a build of 1.1, 2.0 and
-  2.1 that `make` had made from the committed files (section Release 2.1).
+- The five-level `make signoff` (1.0, 1.1, 2.0, 2.1 and 2.2 from a clean checkout,
+  with each level's layout and checks beside the sign-off of the level before) has
+  not been run, so its time, its peak memory and the overlapped steps are
+  unmeasured (about seven hours of sign-off runs one after another). 2.1 and 2.2
+  were signed off by their own runs on builds that `make` had made from the
+  committed files.
+- 2.2 synthesizes to 116,341 cells, above the about 110,000 that the specification
+  says one sign-off run fits on this machine, so its sign-off runs take two jobs
+  (`-j 2`).
+- 2.2's starting utilization (66.6% of the L, 73.0% routed) and the global spread of
+  `clk` at SS (65.4 ps against the plan's 60 ps) miss the project's own targets and
+  are listed in `signoff/own_pending` (section Release 2.2).
+- The 2.2 hold repair after routing adds 1,552 hold buffers and resizes 136 cells,
+  because detailed routing takes about 8 ps of hold from long nets that the global
+  route estimated longer (`runs/v2_2_layout.rst`).
+- In 2.2 mutant 105 (`busy` stuck at 0 in the next-rate copy's condition) survives
+  and cannot be killed: a lane is busy only while its rate flops are marked ready,
+  so the term is redundant. Mutant 93 (a bit of the traceback's coded-group count
+  stuck at 1) survives as 94 did in 2.0 and 2.1. The mutants group passes with both.
+- The 2.2 register-port test runs one `reg_clk` phase in each run, the least reset
+  length and following accesses of RATE and ID only, and checks that a write was
+  performed by a later read. The lane-time test uses rate classes 0 and 4 at one
+  clock period, checks its blocks for consistency and not against the reference
+  model, leaves out about a quarter of the 32x32 blocks at five lanes because their
+  output waited for an earlier block, and was not run at three lanes.
+- One rate loader serves every lane at about 34 cycles a load, so blocks of any size
+  are taken at most one every 34 cycles, whatever the lane count. The
+  specification's 1,400 cycles are met for 32x32 blocks only.
 - The 2.1 bench runs its new checks inside two 1.1 runs (`+test=regs` and
   `+test=reset_core`), since sign-off takes twelve runs at most and 1.1 already had
   twelve.
