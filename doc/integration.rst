@@ -173,8 +173,8 @@ not align them or balance their trees against each other. Every path between the
 passes the register port's four-phase handshake, with a two-flop synchronizer each
 way and the address, write data and read data held in flops while the request or
 acknowledge is high (the Bistort-DQE block plan, section Clocks and resets). The
-constraints bound each such path by 909 ps of data path delay and drop its hold
-check.
+constraints bound each such path by one ``clk`` period of data path delay (909 ps,
+833 ps from 2.0) and drop its hold check.
 
 In shift mode ``scan_en`` is high, and the tester drives ``clk`` and ``reg_clk`` in
 phase from one 100 MHz tester clock (10 ns). Chain 0 starts on the ``reg_clk``

@@ -31,7 +31,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.1 GHz
+     - Core clock, 1.1 GHz (1.2 GHz from 2.0)
    * - ``rst_n``
      - in
      - 1

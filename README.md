@@ -26,14 +26,20 @@ coloured by unit, and the eight SRAM macros labelled by role. Registers and cloc
 gates take their unit from their names. Unnamed logic cells take the unit of the
 registers that they drive. The routed view is `doc/layout_routed.png`.
 
-**Status: 2.1 is signed off at commit ca5ba85 by its release run**
+**Status: 2.2 is laid out and its release run of commit a6b4dbd is going**
+(`runs/release_2_2.rst`, section Release 2.2 below). Its recording run passed its nine
+groups, and every group of the release run that has ended so far passed. 2.2 misses
+two of the project's own targets (utilization over the L and the global spread of
+`clk`), listed in `signoff/own_pending` and under Known limits.
+
+**2.1 is signed off at commit ca5ba85 by its release run**
 (`runs/release_2_1.rst`, section Release 2.1 below):
 
     SIGNOFF PASS bistort_dqe_2_1: 32 passed; not applicable: antenna, levels
 
-The 2.1 rows below come from that run and the runs they name. The four-level
-`make signoff` of a fresh clone, which would rebuild and sign off 1.0, 1.1, 2.0 and
-2.1 in one run, has not been run yet, and is open.
+The 2.1 rows below come from that run and the runs they name. The five-level
+`make signoff` of a fresh clone, which would rebuild and sign off 1.0, 1.1, 2.0, 2.1
+and 2.2 in one run, has not been run yet, and is open.
 
 **1.0 (commit edbfed9), 1.1 (commit bc14487) and 2.0 (commit 82faa73) are
 signed off, and a fresh clone of commit 99d5a8f rebuilt and signed off all three in
