@@ -67,3 +67,32 @@ Release run (commit a6b4dbd)
 ``signoff run signoff/bistort_dqe_2_2.toml --release -j 2`` was started in a separate
 clone of commit a6b4dbd whose ``build/`` is the folder in which the records above
 were made. Nothing in that clone was edited while the run was going.
+It took 144.5 minutes and used at most 33.8 GB of memory machine-wide in one-minute
+samples.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 308 s
+   PASS  lvs          7 of 7 items passed, 856 s
+   PASS  equiv        6 of 6 items passed, 955 s
+   PASS  slack        36 of 36 items passed
+   PASS  coverage     3 of 3 items passed, 3752 s
+   PASS  rtl          7 of 7 items passed, 3815 s
+           note: not a full proof: 5658 of 76035 compare points rest on 20000 random cycles
+   PASS  ir           2 of 2 items passed, 4066 s
+   PASS  gatesim      24 of 24 items passed, 6295 s
+   PASS  drc          3 of 3 items passed, 7648 s
+   PASS  mutants      2 of 2 items passed, 7883 s
+           note: survivor 93 (control): dqe_traceback.v:281: coded_groups[0] stuck at 1
+   PASS  faults       3 of 3 items passed, 729 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS bistort_dqe_2_2: 32 passed; not applicable: antenna, levels
+
+Static IR drop was 2.11% (14.8 mV), with the same bump points as 2.0 and 2.1 (2.10%).
+The mutants group kills 100% of the datapath mutants and 95% of the control ones.
+Its one survivor is 93, a bit of the traceback's coded-group count stuck at 1, which
+survives as 94 did in 2.0 and 2.1. In the CI run of commit 5a7e940 mutant 105
+(``busy`` stuck at 0 in the next-rate copy's condition) survived as well, and no test
+can kill it: a lane is busy only while its rate flops are marked ready, so the term is
+redundant. The fault copies lacked 163 built files
+of over 1 MB, as sign-off noted, and each fault still failed its named item.

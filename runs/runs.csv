@@ -68,3 +68,4 @@ v2_2_route_final,f15c484,hold repair after routing,10.2,0.0,6.6,0,0,147086,28706
 v2_2_signoff_slack_final,f15c484,sign-off slack and electrical,16.2,,5.2,,,,,"All 36 slack and 13 electrical items passed on the kept 2.2 layout."
 record_2_2,f54106e,"signoff run --record of nine groups, -j 2",16.2,,5.2,0,0,116341,21523,"Size, placement, parasitics, slack, power, routing, bench, exceptions and constrained passed; 14 figures written to runs/signoff.csv; power 78.03 mW; 69 minutes."
 ci_2_2,5a7e940,.ci/run from a fresh clone with an empty environment,,,,,,,,"make ci with the 2.2 lock, design, bench, mutants and coverage groups, the 2.2 flow with its route check, floorplan check and its test, and the 2.2 early sign-off: passed, 24.2 minutes."
+release_2_2,a6b4dbd,"signoff run --release -j 2",16.2,,5.2,0,0,116341,21523,"SIGNOFF PASS bistort_dqe_2_2: 32 passed; frozen passing, record 16 of 16, faults 3 of 3, IR 2.11%; 144.5 minutes, at most 33.8 GB in use in one-minute samples (runs/release_2_2.rst)."

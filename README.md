@@ -26,11 +26,15 @@ coloured by unit, and the eight SRAM macros labelled by role. Registers and cloc
 gates take their unit from their names. Unnamed logic cells take the unit of the
 registers that they drive. The routed view is `doc/layout_routed.png`.
 
-**Status: 2.2 is laid out and its release run of commit a6b4dbd is going**
-(`runs/release_2_2.rst`, section Release 2.2 below). Its recording run passed its nine
-groups, and every group of the release run that has ended so far passed. 2.2 misses
-two of the project's own targets (utilization over the L and the global spread of
-`clk`), listed in `signoff/own_pending` and under Known limits.
+**Status: 2.2 is signed off at commit a6b4dbd by its release run**
+(`runs/release_2_2.rst`, section Release 2.2 below):
+
+    SIGNOFF PASS bistort_dqe_2_2: 32 passed; not applicable: antenna, levels
+
+The 2.2 rows below come from that run, its recording run and `make v2_2_checks` on
+the same layout. 2.2 misses two of the project's own targets (utilization over the L
+and the global spread of `clk`), listed in `signoff/own_pending` and under Known
+limits.
 
 **2.1 is signed off at commit ca5ba85 by its release run**
 (`runs/release_2_1.rst`, section Release 2.1 below):
@@ -417,6 +421,19 @@ in the south-west corner of the elbow.
 | Starting utilization 62% of the L (fixed outline) | 66.6% at the start of placement, 73.0% routed | 62.5%, 67.5% | not met, listed |
 | Global spread of `clk` at SS, at most 60 ps (plan) | 65.4 ps; loops' local skew at most 7.8 ps (limit 10), port registers within 27.2 ps (limit 30) | 57.0 ps | not met, listed |
 
+Release 2.2 is signed off at commit a6b4dbd: its release run
+(`signoff run signoff/bistort_dqe_2_2.toml --release -j 2`, 144.5 minutes, at most
+33.8 GB in use in one-minute samples, `runs/release_2_2.rst`) printed
+
+    SIGNOFF PASS bistort_dqe_2_2: 32 passed; not applicable: antenna, levels
+
+with frozen passing (ports, pins, pin order and outline against the 2.1 final DEF),
+the record 16 of 16, the faults group 3 of 3 (a repeated access acknowledged: bench;
+the next block's rates loaded with the running block's class: bench; a pin moved:
+frozen), coverage and mutants passing (survivor 93, Known limits), static
+IR drop 2.11% (14.8 mV), 0 judged DRC violations, LVS 7 of 7 and 78.03 mW at the
+workload. The recording run of commit f54106e had written the record.
+
 The setup and hold rows come from sign-off's `slack` group on the kept layout
 (final DEF SHA-256 `453900b5...`), and the other rows from `make v2_2_checks` on the
 same layout. The two open rows are the project's own targets, listed in
@@ -548,10 +565,11 @@ and KLayout are used as installed. `build/` can be a link to a folder elsewhere.
 - The 2.2 hold repair after routing adds 1,552 hold buffers and resizes 136 cells,
   because detailed routing takes about 8 ps of hold from long nets that the global
   route estimated longer (`runs/v2_2_layout.rst`).
-- In 2.2 mutant 105 (`busy` stuck at 0 in the next-rate copy's condition) survives
-  and cannot be killed: a lane is busy only while its rate flops are marked ready,
-  so the term is redundant. Mutant 93 (a bit of the traceback's coded-group count
-  stuck at 1) survives as 94 did in 2.0 and 2.1. The mutants group passes with both.
+- In 2.2 mutant 93 (a bit of the traceback's coded-group count stuck at 1) survives
+  the release run as 94 did in 2.0 and 2.1. In the CI run of commit 5a7e940 mutant
+  105 (`busy` stuck at 0 in the next-rate copy's condition) survived too, and no test
+  can kill it: a lane is busy only while its rate flops are marked ready, so the term
+  is redundant. The mutants group passed in both runs.
 - The 2.2 register-port test runs one `reg_clk` phase in each run, the least reset
   length and following accesses of RATE and ID only, and checks that a write was
   performed by a later read. The lane-time test uses rate classes 0 and 4 at one
