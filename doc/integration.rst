@@ -535,9 +535,9 @@ What stays as in 2.1:
 
 What changes for the chip:
 
-* Every mask, since the layout is new. Each lane holds 3,840 more flops (the
-  next-rate flops), so the chains hold 1,569 and 1,570 flops, and the core is
-  fuller (73.0% of the L after routing, against 67.5% in 2.0 and 2.1).
+* Every mask, since the layout is new. Each lane holds 1,920 more flops (the
+  next-rate flops, 3,840 at two lanes), so the chains hold 1,569 and 1,570
+  flops, and the core is fuller (73.0% of the L after routing, against 67.5% in 2.0 and 2.1).
 * The timing models. The new clock tree has an insertion of 219.5 to 284.9 ps at
   SS and 143.7 to 188.5 ps at FF. Read the 2.2 views for chip timing.
 * Software reads version 0x04. A requester may keep ``reg_req`` high after

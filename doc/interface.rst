@@ -194,13 +194,15 @@ header is expected is accepted and dropped. In release 2.1 such a drop sets
 
 A header is accepted when a lane that is on has a free coefficient buffer, the
 ``hold`` bit of CONTROL is 0 and no rate-table access is waiting. ``coef_ready``
-rises within two cycles once these conditions hold. Where a header is expected,
-``coef_ready`` waits for these conditions whatever ``coef_head`` is, so a stray beat
-is dropped only when a header could have been accepted. Dispatch takes lanes in
-round-robin order and passes over a lane that is off or has no free buffer. It
-writes 64 bits a cycle, so ``coef_ready`` is low in the cycle after each coefficient
-beat that it takes. The source may lower ``coef_valid``, or change the beat, before
-it is transferred. In release 1.0 every lane is on.
+rises within two cycles once these conditions hold. The lane that took a block
+counts as free only from the third cycle after its last beat, so where no other lane
+can take the next header, ``coef_ready`` rises five cycles after that beat. Where a
+header is expected, ``coef_ready`` waits for these conditions whatever ``coef_head``
+is, so a stray beat is dropped only when a header could have been accepted. Dispatch
+takes lanes in round-robin order and passes over a lane that is off or has no free
+buffer. It writes 64 bits a cycle, so ``coef_ready`` is low in the cycle after each
+coefficient beat that it takes. The source may lower ``coef_valid``, or change the
+beat, before it is transferred. In release 1.0 every lane is on.
 
 Level and summary output
 ------------------------
